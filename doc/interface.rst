@@ -1,0 +1,402 @@
+..
+   ---------------------------------------------------------------------------
+   interface.rst    Ports, registers and access rules of rpe
+   ---------------------------------------------------------------------------
+
+=========================================
+Radiated-Power Estimator Interface
+=========================================
+
+1. Conventions
+==============
+
+The block has one core clock domain (``clk``) and one ring domain
+(``ring_clk``). All core ports are sampled and driven at the rising edge of
+``clk``, and every input and output of the west, north and east edges is
+registered next to its pin. A transfer on a valid/ready pair takes place at a
+rising edge at which both are high. The source keeps valid high and its data
+stable until the transfer. Cycle numbers count rising edges of the port's
+clock. "Cycle n" is the clock period that ends with edge n, so a signal driven
+in cycle n is sampled at edge n. Unless stated otherwise, a response that is
+said to follow a request by k cycles is driven in cycle n + k when the request
+is sampled at edge n.
+
+Edge 0 of the core is the first rising edge of ``clk`` at which ``rst_n`` is
+high after a reset. Edge 0 of the ring is the first rising edge of ``ring_clk``
+at which ``ring_rst_n`` is high after a reset.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The table below lists every port of ``rpe``.
+
+====================  =====  =====  ==========  ======================================================
+Port                  Dir    Bits   Clock       Function
+====================  =====  =====  ==========  ======================================================
+``clk``               in     1      --          core clock, 1.0 GHz
+``rst_n``             in     1      --          core reset, low active
+``ring_clk``          in     1      --          ring clock, 100 MHz
+``ring_rst_n``        in     1      --          ring reset, low active
+``scan_mode``         in     1      --          test mode, low in operation
+``scan_en``           in     1      --          scan shift enable, low in operation
+``scan_in``           in     8      --          scan chain inputs
+``scan_out``          out    8      --          scan chain outputs
+``orx0_valid``        in     1      ``clk``     path 0 sample valid
+``orx0_chain``        in     6      ``clk``     path 0 observed chain
+``orx0_fb``           in     32     ``clk``     path 0 feedback sample, I in [31:16]
+``orx0_ref``          in     32     ``clk``     path 0 transmit reference sample
+``orx1_valid``        in     1      ``clk``     path 1 sample valid
+``orx1_chain``        in     6      ``clk``     path 1 observed chain
+``orx1_fb``           in     32     ``clk``     path 1 feedback sample
+``orx1_ref``          in     32     ``clk``     path 1 transmit reference sample
+``dpd_req``           in     1      ``clk``     DPD engine requests the shared SRAMs
+``dpd_gnt``           out    1      ``clk``     shared SRAMs granted
+``dpd_valid``         in     1      ``clk``     DPD access request
+``dpd_we``            in     1      ``clk``     DPD access is a write
+``dpd_addr``          in     12     ``clk``     DPD word address
+``dpd_wdata``         in     64     ``clk``     DPD write data
+``dpd_rvalid``        out    1      ``clk``     DPD read data valid
+``dpd_rdata``         out    64     ``clk``     DPD read data
+``wt_valid``          in     1      ``clk``     table write valid
+``wt_ready``          out    1      ``clk``     table write ready
+``wt_addr``           in     13     ``clk``     table address
+``wt_data``           in     64     ``clk``     table data
+``res_valid``         out    1      ``clk``     result beat valid
+``res_ready``         in     1      ``clk``     result beat ready
+``res_last``          out    1      ``clk``     second beat of a record
+``res_data``          out    64     ``clk``     result beat
+``over_limit``        out    1      ``clk``     radiated power over the threshold
+``slot_start``        in     1      ``clk``     one-cycle slot strobe
+``ring_in_valid``     in     1      ``ring_clk`` ring input word valid
+``ring_in_data``      in     16     ``ring_clk`` ring input word
+``ring_out_valid``    out    1      ``ring_clk`` ring output word valid
+``ring_out_data``     out    16     ``ring_clk`` ring output word
+====================  =====  =====  ==========  ======================================================
+
+2.2 Port timing
+---------------
+
+Input and output delays are budgets measured from the mean clock arrival at the
+registers. The table below gives them by edge.
+
+======  ==============================  ===========  =========================
+Edge    Ports                           Clock        Input and output delay
+======  ==============================  ===========  =========================
+west    ``orx0_*``, ``orx1_*``          ``clk``      400 ps
+north   ``dpd_*``                       ``clk``      500 ps
+east    ``wt_*``, ``res_*``,            ``clk``      450 ps
+        ``over_limit``, ``slot_start``
+south   ``ring_*``                      ``ring_clk`` 4 ns
+======  ==============================  ===========  =========================
+
+Each input is driven by a ``BUFx4_ASAP7_75t_L`` buffer, and each output drives
+5 fF. ``res_ready`` is the one input that is not registered first. Its only
+load is the enable of the result output register, which sits next to the pins,
+because a registered valid output cannot otherwise follow a ready that may fall
+in any cycle. These stand for the repeater at the neighbouring block and for its input
+pin and wire stub.
+
+3. Slot strobe and initialization
+=================================
+
+A ``slot_start`` sampled high at edge 272 or later, while no sequence runs, is
+accepted and starts a slot. One sampled high earlier than edge 272 is ignored and
+not counted. One sampled high while a sequence runs is ignored, counted in
+``IGNORED`` and raises ``over_limit`` (section 6). The sequence of a slot runs
+from its acceptance until both the grid pass has delivered its last beat and the
+capture, correlate and track phases have ended or been skipped.
+
+The weight port is ready and the DPD grant can be given from edge 272 on.
+
+4. Observation inputs
+=====================
+
+A sample of path p is taken at each edge at which ``orxp_valid`` is high, in any
+cycle. Samples outside a capture are ignored. When ``slot_start`` is accepted at
+edge n, the capture of each path takes the samples of edges n + 1 and later. It
+completes when 1,024 samples of one chain are stored by edge n + T, where T is
+the register ``CAPTURE_TIMEOUT`` sampled at ``slot_start``, and is abandoned
+otherwise. No capture runs when the slot's capture phases are skipped. The first sample taken gives the chain index. A sample with another
+chain index restarts that capture with the new index, and is stored as sample 0.
+A path whose capture times out is counted in ``TIMEOUTS`` and leaves its gain
+unchanged. Both paths may capture the same chain, and the gain is then updated
+twice, path 0 first.
+
+The ports lose nothing at a ring reset. At a core reset, a capture in progress
+is abandoned.
+
+5. Weight and steering port
+===========================
+
+5.1 Address map
+---------------
+
+The table below gives the address map of ``wt_addr``.
+
+==================  ==============  ================================================
+Address             Target          Word
+==================  ==============  ================================================
+0x0000 to 0x01FF    beam weights    weight SRAM a[8], address a[7:0]
+0x0200              commit          data ignored; closes the weight load
+0x0201 to 0x0FFF    reserved        accepted and ignored
+0x1000 to 0x1FFF    steering half   bank a[11:9], direction a[8:1], half a[0]
+==================  ==============  ================================================
+
+A weight word at address a holds two layers of one element in the layout of
+the specification: element a[7:2], layers 8 a[8] + 2 a[1:0] in bits [31:0] and
+8 a[8] + 2 a[1:0] + 1 in bits [63:32]. A steering word is 128 bits wide, so it is
+written in two halves. Half 0 carries bits [63:0] and half 1 bits [127:64]. The
+port keeps the data of the last accepted half 0, whatever its address. When a
+half 1 is accepted, the steering word made of that data and the kept half 0 is
+written to the bank and direction that the half-1 address gives.
+
+5.2 Flow control
+----------------
+
+Words are applied in the order of their acceptance. A word is held in the port,
+and the words after it wait, while its target is busy:
+
+* weight words and the commit, while the corrector runs, while the DPD engine
+  holds the grant, and during initialization;
+* steering halves, while a grid pass runs, and during initialization.
+
+``wt_ready`` is low while the port's buffer is full, during reset and before
+edge 272. It is a registered output, and the port's buffer has room for every
+word that it accepts.
+
+5.3 Weight load
+---------------
+
+A weight load opens at the acceptance of a weight word (0x0000 to 0x01FF) and
+closes at the acceptance of a commit. A DPD write to a weight word also opens
+the load and sets ``STATUS.dpd_weights``, which the next commit clears. While a
+load is open at ``slot_start``, the slot's capture, correlate, track and correct
+phases are skipped, the slot is counted in ``SKIPPED``, and the grid pass
+evaluates the previous excitations. A weight word accepted at the same edge as
+``slot_start`` counts as open. A weight word accepted later waits in the port
+until the correct phase has ended.
+
+A word held in the port at a core reset is lost, and the load is closed.
+
+6. Result port
+==============
+
+6.1 Records
+-----------
+
+Each grid pass sends 256 records, one for each direction in order 0 to 255. A
+record is two beats, and the second is marked by ``res_last``. The table below
+gives the beats.
+
+=====  ===========  ==================================================================
+Beat   Bits         Content
+=====  ===========  ==================================================================
+0      [63:56]      direction d
+0      [55:48]      flags: bit 0 the new average exceeds the threshold, bit 1 the
+                    excitations are from an earlier slot, bits 2 to 7 zero
+0      [47:0]       P(d)
+1      [63:0]       the new average S(d)
+=====  ===========  ==================================================================
+
+``res_valid`` stays high, with the beat stable, until the beat is transferred.
+A stalled port stops the grid pass at a direction boundary, and no record is
+lost.
+
+6.2 Over-limit flag
+-------------------
+
+``over_limit`` is low after a core reset. It is high in the cycle in which the
+first beat of a record with flag bit 0 set is first presented, and in every
+later cycle until it falls. It can fall only at the end of a grid pass, and it is
+then low from the cycle after the last beat of that pass is transferred if, and
+only if, no record of the pass had flag bit 0 set and no ``slot_start`` was
+ignored between that pass's start and its last beat. A ``slot_start`` that is
+ignored because a sequence runs sets ``over_limit`` from the second cycle after
+it is sampled.
+
+At a core reset the queue is emptied. A record of which the first beat was
+transferred loses its second beat. After the reset the next record starts with
+its first beat.
+
+7. DPD port
+===========
+
+7.1 Grant
+---------
+
+The DPD engine raises ``dpd_req`` to borrow the capture and weight SRAMs.
+``dpd_gnt`` rises while ``dpd_req`` is high, from edge 272 on, once no capture,
+correlate or correct phase of the running sequence is still to come or in
+progress. It is never taken back while ``dpd_req`` is high, except by a core
+reset. It falls within two cycles after ``dpd_req`` is sampled low. The engine
+issues requests only while it sees ``dpd_gnt`` high, and must not issue them in
+the cycle in which it lowers ``dpd_req``.
+
+When ``slot_start`` is accepted at edge n, the slot skips its capture,
+correlate, track and correct phases, and is counted in ``SKIPPED``, if
+``dpd_gnt`` is high in cycle n + 1. Otherwise the grant does not rise until those
+phases have ended, and a ``dpd_req`` that is waiting is granted then.
+
+7.2 Access
+----------
+
+A request is sampled at an edge at which ``dpd_valid`` and ``dpd_gnt`` are high.
+A request with ``dpd_valid`` high and ``dpd_gnt`` low is ignored. One request
+can be issued every cycle. The table below gives the address map of
+``dpd_addr``.
+
+==================  ===================  ======================================
+Address             Target               Word
+==================  ===================  ======================================
+0x000 to 0x7FF      capture SRAMs        SRAM a[10:8], address a[7:0]
+0x800 to 0x9FF      weight SRAMs         SRAM a[8], address a[7:0]
+0xA00 to 0xFFF      reserved             writes ignored, reads return zero
+==================  ===================  ======================================
+
+A write (``dpd_we`` high) takes ``dpd_wdata`` and has no response. A read
+sampled at edge n returns ``dpd_rdata`` with ``dpd_rvalid`` high in cycle
+n + 3, that is, sampled by the engine at edge n + 3. Reads return in request
+order, and a read after a write to the same word returns the new data.
+
+At a core reset ``dpd_gnt`` falls, and reads in flight are cancelled without a
+``dpd_rvalid``.
+
+8. Register ring
+================
+
+8.1 Packets
+-----------
+
+The ring carries packets of four 16-bit words on consecutive ring cycles with
+``ring_in_valid`` high: header, address, data high and data low. A packet is
+framed by counting four words from a word that follows a cycle with
+``ring_in_valid`` low, or from the word after the fourth word of the packet
+before it. A packet that is cut short by a cycle with ``ring_in_valid`` low is
+dropped. After a ring reset the node takes a word as a header only after it has
+seen a cycle with ``ring_in_valid`` low.
+
+The table below gives the header.
+
+=========  ========================================================================
+Bits       Field
+=========  ========================================================================
+[15:14]    kind: 0 read request, 1 write request, 2 response, 3 other
+[13:8]     node address; this node is 0x05
+[7:4]      status in a response: 0 done, 1 busy, 2 core in reset, 3 no answer
+[3:0]      tag, returned unchanged
+=========  ========================================================================
+
+Every word that the node receives leaves ``ring_out_data`` exactly 10 ring
+cycles after it was sampled, so the node never reorders or merges packets. A
+packet of another kind or for another node leaves unchanged. A request for this
+node leaves as its response: kind 2, status set, node address and tag unchanged,
+address unchanged, and the data of a read (the data of a write is returned
+unchanged).
+
+8.2 Crossing into the core
+--------------------------
+
+A request for a core register (address below 0xFF00) opens the crossing when
+its fourth word is sampled, if the crossing is closed and the core is out of
+reset. The crossing is a four-phase request and acknowledge handshake through
+two-stage synchronizers, with the address and data held stable. The access is
+done in the core once. The response then has status 0, and a read returns the
+register. The crossing closes at most 14 ring cycles after it opened while
+``clk`` runs, so a request whose fourth word comes 14 or more ring cycles after
+the fourth word of the request that opened the crossing finds it closed.
+
+A request for a core register that finds the crossing open is answered with
+status 1 and is not done, and should be sent again. One that arrives while the
+core is in reset is answered with status 2 and is not done. If the core has not
+answered before the response must leave, the status is 3, and the access may
+still be done.
+
+Requests at addresses 0xFF00 and above are answered by the node itself, without
+the crossing, with status 0. Address 0xFF00 is the node status, with bit 0 set
+when the core has been reset since the bit was last cleared (a write with bit 0
+set clears it) and bit 1 high while the core is in reset. Other addresses read
+zero.
+
+8.3 Resets
+----------
+
+While the ring domain is in reset, ``ring_out_valid`` is low, and words in the
+node are lost. A core access whose crossing was open at a ring reset may or may
+not be done. At a core reset the node goes on forwarding, and a crossing that is
+open is answered with status 2 unless the core had already answered, and closes.
+After the core reset ends, the core does not perform a request that was raised
+before the reset.
+
+9. Registers
+============
+
+9.1 Register map
+----------------
+
+Registers are 32 bits wide and are reached over the ring. The table below lists
+them. Counters saturate at 0xFFFF and are cleared by a write of any value.
+Reads of unlisted addresses return zero, and writes to them are ignored.
+
+=======  ====================  ======  ============  ==================================================
+Address  Name                  Access  Reset         Fields
+=======  ====================  ======  ============  ==================================================
+0x0000   ``ID``                R       0x52504531    block identifier
+0x0001   ``CONTROL``           RW      0x000000A8    [3:0] step size s; [8:4] averaging window m, 0 to
+                                                     16 (a larger value is stored as 16)
+0x0002   ``CAPTURE_TIMEOUT``   RW      0x00001000    [15:0] capture limit in cycles
+0x0003   ``THRESHOLD_LOW``     RW      0xFFFFFFFF    threshold bits [31:0]
+0x0004   ``THRESHOLD_HIGH``    RW      0xFFFFFFFF    threshold bits [63:32]
+0x0005   ``STATUS``            R       0x00000000    [0] ``over_limit``; [1] initialization done;
+                                                     [2] weight load open; [3] ``dpd_weights``;
+                                                     [4] DPD grant held; [5] sequence running;
+                                                     [6] last slot used earlier excitations
+0x0006   ``SLOTS``             RC      0x00000000    [15:0] accepted slots
+0x0007   ``IGNORED``           RC      0x00000000    [15:0] ignored ``slot_start`` pulses
+0x0008   ``SKIPPED``           RC      0x00000000    [15:0] slots whose capture to correct phases
+                                                     were skipped
+0x0009   ``TIMEOUTS``          RC      0x00000000    [15:0] path 0 capture timeouts; [31:16] path 1
+=======  ====================  ======  ============  ==================================================
+
+The step size, the averaging window, the capture timeout and the threshold are
+sampled at ``slot_start``, so a write during a slot takes effect in the next
+slot.
+
+10. Summary of shared resources
+===============================
+
+The table below gives the outcome wherever two requests can meet on one address
+or resource.
+
+=============================================  ==============================================================
+Meeting                                        Outcome
+=============================================  ==============================================================
+DPD grant against the sequencer                grant only when no capture, correlate or correct phase is to
+                                               come; a slot with the grant held skips them and is counted
+weight write against the corrector             the word waits in the port until the correct phase ends
+weight load open at ``slot_start``             capture to correct skipped; previous excitations are used
+weight write at the ``slot_start`` edge        counts as open; the phases are skipped
+DPD write to a weight word                     opens a weight load; correct is skipped until a commit
+steering write against a grid pass             the half waits in the port until the pass ends
+two tracker updates of one element             path 0 first; the second reads the gain the first wrote
+result back-pressure                           the pass waits at a direction boundary; nothing is lost
+``slot_start`` during a sequence               ignored, counted, ``over_limit`` raised
+chain-index change during a capture            that path restarts with the new chain
+capture timeout                                that path is skipped; its gain is unchanged
+ring packet while the crossing is open         answered busy, not done
+ring packet while the core is in reset         answered with status 2, not done
+=============================================  ==============================================================
+
+The table below gives what each port loses at a core reset.
+
+=================  ===============================================================
+Port               Lost at a core reset
+=================  ===============================================================
+observation        the capture in progress
+weight and table   the words held in the port; the weight load closes
+result             the queued records and the second beat of a started record
+DPD                the grant and every read in flight
+ring               nothing; core accesses are answered with status 2 meanwhile
+=================  ===============================================================

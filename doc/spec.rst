@@ -1,0 +1,475 @@
+..
+   ---------------------------------------------------------------------------
+   spec.rst    Radiated-power estimator specification
+   ---------------------------------------------------------------------------
+
+=======================================
+Radiated-Power Estimator ``rpe``
+=======================================
+
+1. Description
+==============
+
+The radiated-power estimator tracks the complex gain of each of the 64 transmit
+chains of a 64T64R radio, applies those gains to the 16-layer beam weights, and
+computes the radiated power of all layers over a grid of 256 directions once per
+0.5 ms slot. The power of each direction and its running average leave on a
+result port, and an over-limit flag drives the EIRP limiter that keeps the radio
+within its RF-exposure limit.
+
+The block is one flat ASAP7 macro of about 50,000 standard cells and 22 SRAMs.
+Its core clock ``clk`` runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+A 100 MHz register ring on ``ring_clk``, asynchronous to ``clk``, configures it.
+The ports and registers are specified in the interface specification, which also
+gives the outcome wherever two requests meet on one resource.
+
+The main figures are given in the following table.
+
+================================  ===========================================
+Item                              Value
+================================  ===========================================
+Chains (elements)                 64
+Beam layers                       16
+Grid directions                   256
+Evaluator lanes ``LANES``         4 (2, 4 or 8 allowed)
+Grid pass, slot start to result   at most 262,144 / ``LANES`` + 2,000 cycles
+Slot                              0.5 ms (500,000 cycles)
+Core clock                        1.0 GHz at SS
+Ring clock                        100 MHz, asynchronous
+SRAMs                             22 single-port macros of four shapes
+================================  ===========================================
+
+2. Slot sequence
+================
+
+2.1 Initialization
+------------------
+
+After a core reset the sequencer initializes every SRAM that is read before it
+is written. In 256 cycles it writes unity (4,096 + j0) to the 64 gains, zero to
+the 256 running averages, zero to the 512 beam-weight words, zero to the 128
+excitation words and zero to the 2,048 steering words. Only then are
+``slot_start``, weight writes and the DPD request accepted. The exact cycle is
+given in the interface specification. After initialization every result is
+defined, and a slot that runs before any weights are loaded reports zero power.
+
+2.2 Phases
+----------
+
+A slot starts on a one-cycle ``slot_start`` pulse. Two sequences then run side
+by side, because they use different SRAMs.
+
+The table below gives the phases. Cycle counts are at ``LANES`` = 4 with the
+result port always ready and samples at the full input rate.
+
+===========  ==============================================================  ==================
+Phase        Work                                                            Cycles
+===========  ==============================================================  ==================
+correct      1,024 excitations, one complex product per cycle                about 1,040
+grid pass    262,144 complex multiply-accumulates over ``LANES`` lanes       65,536 + about 60
+capture      each path stores 1,024 consecutive samples of one chain         2,048 or more
+correlate    each path reads back its 1,024 sample pairs                     about 1,030
+track        one gain update per completed path                              about 20
+===========  ==============================================================  ==================
+
+The first sequence is correct and then the grid pass. The corrector computes the
+excitations from the beam weights and the gains as they stand at ``slot_start``,
+and the grid pass then evaluates those excitations. The second sequence is
+capture, correlate and track. It updates the gains that the next slot's correct
+phase uses, so a gain change takes effect one slot after its capture. The track
+phase never starts before the correct phase has ended.
+
+The grid pass therefore ends about 1,080 cycles more than 262,144 / ``LANES``
+after ``slot_start``, and the sequence ends when both sequences have ended.
+
+2.3 Skipped phases
+------------------
+
+The grid pass runs in every slot that is accepted. Capture, correlate, track
+and correct are all skipped for a slot, and the grid pass evaluates the
+excitations of an earlier slot, in either of these cases:
+
+* the DPD engine holds the grant at ``slot_start``,
+* a weight load is open at ``slot_start``.
+
+A weight load opens when a weight word is accepted from the weight port or
+written by the DPD engine, and closes when a write to the commit address is
+accepted. The corrector therefore never reads a set that is part old and part
+new. A DPD write to a weight word opens a load, so that data that the DPD engine
+leaves in the weight SRAMs is never used as beam weights. Software must then
+rewrite the whole set and commit it.
+
+A ``slot_start`` that arrives while a sequence runs is ignored, counted, and
+raises ``over_limit`` (section 4.5). A capture that does not store its 1,024
+samples within the capture timeout is abandoned, and that path's gain is left
+unchanged.
+
+3. Arithmetic
+=============
+
+3.1 Number formats
+------------------
+
+All numbers are two's complement integers unless stated. A complex number is
+stored with its real (I) part in the upper half of its field.
+
+============================  =========  ===============================================
+Quantity                      Bits       Format
+============================  =========  ===============================================
+sample (feedback, reference)  16 + 16    integer
+steering phasor a(d, e)       8 + 8      integer, Q0.7 by convention
+beam weight w(l, e)           16 + 16    integer, at most half of full range
+gain g(e)                     14 + 14    Q2.12, unity 4,096, range -2 to +1.99976
+excitation x(l, e)            16 + 16    integer
+correlation C                 43 + 43    integer
+reference power R             42         unsigned integer
+array factor AF(d, l)         31 + 31    integer (accumulator)
+power P(d)                    48         unsigned integer
+running average S(d)          64         unsigned, 16 fraction bits
+threshold                     64         unsigned, 16 fraction bits
+============================  =========  ===============================================
+
+3.2 Fused add-multiply
+----------------------
+
+Every product in the block is formed by one fused add-multiply operator
+Z = X (A + B), or Z = X (A - B). The pre-add is not carried out by an adder.
+The two operands A and B are recoded directly into radix-4 modified Booth digits
+by the S-MB recoding of "Implementation of Low Power, Low Delay Fused
+Add-Multiply Operator Using Prefix Adders" (sections 3.1 and 3.2). The partial
+products are summed by a Wallace carry-save tree (section 4 of that document),
+and a parallel prefix adder (section 5) forms the result. A register after the
+carry-save tree splits the operator into two pipeline stages. The result is
+exact, and its width is the sum of the operand widths plus one. The recoding
+scheme and prefix structure are recorded in section 7.3.
+
+3.3 Complex product
+-------------------
+
+A complex product (a + jb)(c + jd) uses three fused operators. With
+k1 = c(a + b), k2 = b(c + d) and k3 = a(d - c), the real part is k1 - k2 and the
+imaginary part is k1 + k3. For the product with a conjugate,
+(a + jb)(c - jd), k2 = b(c - d) and k3 = a(c + d), the real part is k1 - k2 and
+the imaginary part is k1 - k3. The result is exact.
+
+3.4 Correlation
+---------------
+
+For each path that completed its capture, with feedback samples f(n) and
+reference samples r(n), n = 0 to 1,023, the correlator forms
+
+* C = sum over n of f(n) conj(r(n)), exact, 43 bits in each part,
+* R = sum over n of |r(n)|^2, exact, 42 bits.
+
+3.5 Gain update
+---------------
+
+The tracker moves the gain g of the captured chain toward C / R with the step
+size s (0 to 15, from the control register) by
+g <- g + 2^-s (C' - g R'), where R' = R 2^-L lies in [1/2, 1), C' = C 2^-L and
+L is the bit length of R. The loop has no divider, and converges for every s
+because 0 < 2^-s R' < 1. The exact integer steps follow.
+
+1. If R = 0 the gain is left unchanged and no random number is drawn.
+2. L is the number of bits of R (R < 2^L, R >= 2^(L-1)), and h = L - 16.
+3. Rq = R shifted right by h (left by -h when h is negative), so that
+   2^15 <= Rq < 2^16.
+4. Cq = C shifted right arithmetically by h (left by -h when h is negative),
+   in each part, then saturated to 20 bits signed (-2^19 to 2^19 - 1).
+5. e = Cq - floor(g Rq / 2^12) in each part (21 bits signed).
+6. T = g 2^19 + e 2^(15-s) in each part.
+7. The new gain part is floor((T + u) / 2^19), saturated to 14 bits signed
+   (-8,192 to 8,191), where u is the dither of that part.
+
+The dither u is a uniform random number in [0, 2^19), added before the
+truncation, so that a step smaller than one gain LSB still takes effect on
+average. It comes from a 32-bit xorshift generator with the state x, which a core
+reset sets to 0x2545F491. One step is x = x xor (x << 13), then
+x = x xor (x >> 17), then x = x xor (x << 5), all on 32 bits. Each gain update
+steps the generator twice: the first new state gives the dither of the real part,
+and the second that of the imaginary part, each as bits 31 to 13 of the state.
+
+3.6 Correction
+--------------
+
+For element e and layer l, the excitation is x(l, e) = w(l, e) g(e), exact, then
+divided by 2^13 with rounding half up (add 2^12, shift right arithmetically by
+13) and saturated to 16 bits signed in each part. The excitations are thus held
+at half the scale of the weights. Gains up to 2 in each part, at any phase, do not
+saturate for weights within half of full range, and P(d) and the threshold carry
+the resulting factor of 1/4.
+
+3.7 Grid pass
+-------------
+
+For each direction d and layer l, AF(d, l) = sum over elements e of
+a(d, e) x(l, e), exact. The magnitude of each part stays below 2^29, so it fits
+31 bits. The power is
+
+P(d) = floor((sum over l of (Re AF(d, l)^2 + Im AF(d, l)^2) + 2^14) / 2^15),
+
+which stays below 2^48, so it needs no saturation.
+
+3.8 Running average
+-------------------
+
+The accumulation SRAM holds the running average of P(d) with 16 fraction bits.
+With m the averaging register (0 to 16),
+
+S(d) <- S(d) + floor((2^16 P(d) - S(d)) / 2^m).
+
+S settles at 2^16 times the mean of P, whatever m is, so neither S nor the
+threshold changes scale when the window is changed. S stays within 0 and 2^64 - 1,
+so it needs no saturation. The time constant is 2^m slots.
+
+4. Units
+========
+
+4.1 Unit list
+-------------
+
+Each unit is one module file in ``rtl/``, named ``rpe_<unit>.sv``. The cell
+figures are from the first synthesis and are given in section 7.
+
+=================  =================================================================
+Unit               Function
+=================  =================================================================
+``fam``            fused add-multiply, two pipeline stages
+``cmul``           complex product, three ``fam`` instances, three stages
+``capture``        west input registers, chain check, sample packing, capture writes
+``correlator``     two lanes of complex multiply-accumulate and reference power
+``tracker``        gain update and gain read-modify-write
+``corrector``      excitation products and excitation writes
+``evaluator``      lanes, steering select, power unit, running average, result queue
+``lane``           one evaluator lane of layer accumulators
+``power_unit``     squared magnitudes and P(d)
+``table_port``     east weight and steering write port with its buffer
+``dpd_port``       north request and grant port, SRAM access multiplexers
+``sequencer``      initialization, slot phases and their skip rules
+``regs``           configuration and status registers
+``ring_node``      ring protocol in the ring domain and the crossing into the core
+wrappers           ``rpe_sram_256x64``, ``rpe_sram_256x128``, ``rpe_sram_64x256``,
+                   ``rpe_sram_64x28``, ``rpe_clock_gate``, ``rpe_sync``,
+                   ``rpe_reset_sync``
+=================  =================================================================
+
+4.2 Capture
+-----------
+
+Each path has its own capture. It starts at ``slot_start`` and takes the chain
+index of the first valid sample. Every valid sample stores its feedback and its
+reference word until 1,024 samples are stored. A sample whose chain index
+differs from the one being captured restarts that path's capture with the new
+index, and that sample becomes sample 0. A capture still short of 1,024 samples
+when the capture timeout expires is abandoned. A valid sample is accepted in any
+cycle, so the rate of one sample per two cycles is not a limit of the block.
+
+4.3 Correlator and tracker
+--------------------------
+
+Each completed path is correlated by its own lane, which reads one word pair
+every two cycles and adds one sample product per cycle. The tracker then updates
+path 0 first and path 1 second. Each update reads the gain, computes the new
+value and writes it back within 10 cycles, and a second update of the same
+element reads the gain that the first one wrote. Both paths may observe the same
+chain, so two updates of one element can follow each other directly.
+
+4.4 Evaluator
+-------------
+
+Lane k holds the layers l with l mod ``LANES`` = k. The loop order is direction,
+then element, then the 16 / ``LANES`` layers of each lane, so every lane uses the
+same steering phasor a(d, e) in a cycle, and each lane holds 16 / ``LANES``
+complex accumulators. The steering read is one cycle from the SRAM clock, through
+an 8-way bank select and an 8-way element select, into a 16-bit register in each
+lane. The excitation row of element e, all 16 layers from both excitation SRAMs,
+is read once for each direction and element, and held in a 512-bit register from
+which each lane selects its layers.
+
+At the end of each direction the accumulators are copied to shadow registers.
+The power unit forms the 16 squared magnitudes, one layer per cycle, and sums
+them into P(d). The running average of direction d is then read, updated and
+written back, compared with the threshold, and a result record of two 64-bit
+beats is queued. The queue holds four records. When the queue cannot take the
+next record, the evaluator waits at the start of the next direction, so that no
+record is lost and records leave in direction order.
+
+4.5 Over-limit flag
+-------------------
+
+``over_limit`` is asserted when a direction's new average exceeds the threshold,
+and is evaluated again at the end of every grid pass. It falls at the end of a
+pass only when every average of that pass was at or under the threshold and no
+``slot_start`` was ignored during that pass. A ``slot_start`` that is ignored
+because a sequence still runs asserts ``over_limit`` at once. A stalled result
+port, which stops the pass, therefore never leaves the flag low while slots go
+unevaluated. The averaging register m and the threshold are sampled at
+``slot_start``, so a pass uses one setting throughout.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+All SRAMs are the kit's single-port macros behind one wrapper for each shape.
+Every shape has 218 ps clock-to-output and 50 ps setup and hold on every input
+in its Liberty, which is typical only, and no internal clock delay. The kit's
+models of two shapes OR a write into the old word, and those of the other two are
+empty, so the project has its own model of each shape. In that model a write
+replaces the word, a read returns the old word, and the read data is unknown
+after a cycle without a read. Read data that is used later is always registered.
+
+The table below lists the memories and their word layouts.
+
+================  =====  ===================  =============  ============================================
+Use               Count  Macro                Size (um)      Word layout
+================  =====  ===================  =============  ============================================
+capture           8      ``fakeram_256x64``   16.72 x 42.0   stream s in SRAMs 2s and 2s + 1
+beam weights      2      ``fakeram_256x64``   16.72 x 42.0   SRAM m holds layers 8m to 8m + 7
+accumulation      1      ``fakeram_256x64``   16.72 x 42.0   address = direction, S(d)
+gains             1      ``fakeram7_64x28``   14.63 x 6.0    address = element, I in [27:14]
+excitations       2      ``fakeram7_64x256``  33.25 x 46.8   address = element, layers 8m to 8m + 7
+steering          8      ``fakeram_256x128``  16.72 x 84.0   bank b holds elements 8b to 8b + 7
+================  =====  ===================  =============  ============================================
+
+5.2 Word layouts
+----------------
+
+Capture streams are numbered s = 0 (feedback of path 0), 1 (reference of path
+0), 2 (feedback of path 1) and 3 (reference of path 1). Sample n of stream s is
+held in SRAM 2s + n / 512, at address (n / 2) mod 256, in bits 32 (n mod 2) + 31
+to 32 (n mod 2).
+
+Beam weight w(l, e), with l = 8m + 2i + j, is held in weight SRAM m at address
+4e + i, in bits 32j + 31 to 32j.
+
+Excitation x(l, e), with l = 8m + j, is held in excitation SRAM m at address e, in
+bits 32j + 31 to 32j.
+
+Steering phasor a(d, e), with e = 8b + j, is held in steering bank b at address
+d, in bits 16j + 15 to 16j, with I in the upper byte.
+
+6. Clocks, resets and scan
+==========================
+
+6.1 Clocks
+----------
+
+The table below gives the clocks in each mode.
+
+==========  ======  =============  ===========================================
+Clock       Mode    Period         Relation
+==========  ======  =============  ===========================================
+``clk``     func    1.0 ns         setup uncertainty 30 ps, hold 8 ps
+``ring_clk`` func   10 ns          asynchronous to ``clk``
+``clk``     shift   10 ns          in phase with ``ring_clk``, timed together
+``ring_clk`` shift  10 ns          in phase with ``clk``
+==========  ======  =============  ===========================================
+
+The clock tree is built from the mid-south clock pin as a trunk to the die
+centre and a balanced distribution to the west, centre and east regions. Its
+targets are at most 350 ps of insertion delay and an 80 ps skew window that
+holds every flop and every SRAM clock pin, at the slow and the fast corner. Every
+SRAM input needs 50 ps of hold, so the SRAM clock pins are scheduled 40 to 50 ps
+ahead of the flop mean at SS inside that window (about half of that at FF), which
+removes most hold buffers on the 2,500 SRAM input pins at no cost in setup. The
+SRAM clock pins are taken off the tree builder's macro tree and hung on early
+taps of the register tree after it is built. Clock buffers and gates are LVT or
+SLVT, and the clock wire is estimated on M5. Every flop group reaches its leaves
+through the same depth, a clock gate or a matched buffer, so that gated and free
+groups stay in one window.
+
+Clock gates are instantiated through ``rpe_clock_gate`` for the capture paths,
+correlator lanes, tracker, corrector, evaluator lanes and power unit. Each gate's
+enable is ORed with its domain's synchronized reset, so that synchronous resets
+reach the registers behind it.
+
+6.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asserted low asynchronously and released
+through a two-flop synchronizer in their own domain. Every register that has a
+reset, outside the reset synchronizers, resets synchronously from its domain's
+synchronized reset, because the kit's scan flops have no asynchronous reset.
+Datapath registers have no reset.
+
+The table below gives what a reset of one domain alone does and its minimum
+length.
+
+===============  ===============================================================  =======================================
+Reset            Effect                                                           Minimum length
+===============  ===============================================================  =======================================
+``rst_n``        core logic reset, sequence stopped, results and grant dropped,   16 ``clk`` cycles and 4 ``ring_clk``
+                 SRAMs initialized again after release; the ring node answers     cycles, whichever is longer
+                 core accesses with an error and records the reset
+``ring_rst_n``   ring node and its side of the crossing reset, words in the       4 ``ring_clk`` cycles
+                 node lost; the core keeps running
+===============  ===============================================================  =======================================
+
+The core reset must last four ring cycles so that the ring node sees it and
+records it, and sixteen core cycles so that the synchronizer, the gated
+registers and the core side of the crossing are cleared. What each port loses
+at a reset is given in the interface specification.
+
+6.3 Scan
+--------
+
+Scan flops replace every flop except those of the reset synchronizers and the
+ring crossing synchronizers. Eight chains of equal length are stitched by
+location after global placement. In ``shift`` both clocks are driven in phase at
+100 MHz, and a chain that passes from one clock to the other does so once,
+through a lockup latch. In ``scan_mode`` the reset synchronizers pass the reset
+pins through, and ``scan_en`` enables every clock gate through its test enable.
+
+7. Implementation
+=================
+
+7.1 Floorplan
+-------------
+
+The die is a rectangle 1.6 wide by 1 tall. Utilization is the standard-cell area
+plus the macro area, over the core area, taken from the synthesized netlist, and
+is 52%. The macro area is 22,160 um2. The outline is derived from the measured
+cell area and fixed at RTL freeze.
+
+Data flows west to east, so the regions follow it, as the table below shows.
+
+========  ============================================================================
+Region    Contents
+========  ============================================================================
+west      a 15 um strip of ``orx`` input registers at the edge, then the capture SRAMs
+          in two columns of four, the west column mirrored so that both face one channel
+          that holds the capture and correlator logic
+centre    DPD port and weight SRAMs in the north, tracker, gain SRAM, corrector,
+          sequencer and registers in the middle, ring node near the clock pin in the
+          south, excitation SRAMs, accumulation SRAM and power unit at the east side
+east      steering banks in four columns of two, paired so that each pair faces one
+          channel that holds half of the lanes, then a 15 um strip of ``wt`` and ``res``
+          port registers at the edge
+========  ============================================================================
+
+The macro columns stand on the south core edge and leave a 16 um strip on the
+north for tap cells. Macros are placed in R0 or MY only, with their pin edge
+facing the logic that uses them. Signal routing uses M1 to M7. One of every three
+M7 tracks is kept free for the fronthaul buses of the top level by routing
+obstructions. The 512-bit excitation bus and the steering selects therefore route
+on M5 and M6 over the macros.
+
+7.2 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps that also reach the SRAM power
+pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Static IR
+drop must stay within 2% per rail with the SRAMs at 3.0 mW (256x128), 2.0 mW
+(256x64), 2.5 mW (64x256) and 0.6 mW (64x28).
+
+7.3 Timing budget
+-----------------
+
+At SS the period leaves about 770 ps of logic and wire after 30 ps of setup
+uncertainty, about 125 ps of clock-to-output and 33 ps of setup of a scan flop,
+and 5% OCV on data and on the unshared clock. A ``fam`` is split after its
+carry-save tree, and a select or control signal with a fanout over 64 is
+registered in copies near its loads. Port inputs of 400 to 500 ps leave about 410
+to 510 ps for the wire to the first register.

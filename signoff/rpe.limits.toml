@@ -1,0 +1,87 @@
+# ---------------------------------------------------------------------------
+# rpe.limits.toml    Specification limits of the radiated-power estimator
+# ---------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# SRAM power for the IR analysis, per instance
+[power.macro_mw]
+fakeram_256x128 = 3.0
+fakeram_256x64  = 2.0
+fakeram7_64x256 = 2.5
+fakeram7_64x28  = 0.6
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name      = "ring_clk"
+modes     = ["func", "shift"]
+period_ns = 10.0
+
+# ---------------------------------------------------------------------------
+# Port budgets by edge
+# ---------------------------------------------------------------------------
+
+# West: observation and reference streams
+[[timing.port]]
+name     = "orx*"
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+
+# North: DPD sharing port
+[[timing.port]]
+name      = "dpd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# East: weight input, result port, flag and slot strobe
+[[timing.port]]
+name      = ["wt_*", "res_*", "over_limit", "slot_start"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# South: register ring
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ---------------------------------------------------------------------------
+# Throughput: one grid pass in 262,144/lanes + 2,000 cycles
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_lanes"
+min    = 2
+max    = 8
+
+[[goal]]
+figure = "grid_pass_overhead_cycles"
+value  = "bench_grid_pass_cycles - 262144 / bench_lanes"
+max    = 2000
