@@ -149,7 +149,8 @@ A weight word at address a holds two layers of one element in the layout of
 the specification: element a[7:2], layers 8 a[8] + 2 a[1:0] in bits [31:0] and
 8 a[8] + 2 a[1:0] + 1 in bits [63:32]. A steering word is 128 bits wide, so it is
 written in two halves. Half 0 carries bits [63:0] and half 1 bits [127:64]. The
-port keeps the data of the last accepted half 0, whatever its address. When a
+port keeps the data of the last accepted half 0, whatever its address, and that
+data is zero after a core reset. When a
 half 1 is accepted, the steering word made of that data and the kept half 0 is
 written to the bank and direction that the half-1 address gives.
 
@@ -196,7 +197,8 @@ Beat   Bits         Content
 =====  ===========  ==================================================================
 0      [63:56]      direction d
 0      [55:48]      flags: bit 0 the new average exceeds the threshold, bit 1 the
-                    excitations are from an earlier slot, bits 2 to 7 zero
+                    slot's correct phase was skipped, so the excitations are from
+                    an earlier slot or from initialization, bits 2 to 7 zero
 0      [47:0]       P(d)
 1      [63:0]       the new average S(d)
 =====  ===========  ==================================================================

@@ -170,7 +170,8 @@ g <- g + 2^-s (C' - g R'), where R' = R 2^-L lies in [1/2, 1), C' = C 2^-L and
 L is the bit length of R. The loop has no divider, and converges for every s
 because 0 < 2^-s R' < 1. The exact integer steps follow.
 
-1. If R = 0 the gain is left unchanged and no random number is drawn.
+1. If R = 0 the gain is left unchanged and no random number is drawn. A path
+   that timed out, and a slot whose phases are skipped, draw none either.
 2. L is the number of bits of R (R < 2^L, R >= 2^(L-1)), and h = L - 16.
 3. Rq = R shifted right by h (left by -h when h is negative), so that
    2^15 <= Rq < 2^16.
@@ -195,9 +196,10 @@ and the second that of the imaginary part, each as bits 31 to 13 of the state.
 For element e and layer l, the excitation is x(l, e) = w(l, e) g(e), exact, then
 divided by 2^13 with rounding half up (add 2^12, shift right arithmetically by
 13) and saturated to 16 bits signed in each part. The excitations are thus held
-at half the scale of the weights. Gains up to 2 in each part, at any phase, do not
-saturate for weights within half of full range, and P(d) and the threshold carry
-the resulting factor of 1/4.
+at half the scale of the weights. With weights within half of full range and
+gains within their range, at any phase, only the corner at which every part of
+the weight and the gain takes its most negative value saturates. P(d) and the
+threshold carry the resulting factor of 1/4.
 
 3.7 Grid pass
 -------------
@@ -219,7 +221,8 @@ With m the averaging register (0 to 16),
 S(d) <- S(d) + floor((2^16 P(d) - S(d)) / 2^m).
 
 S settles at 2^16 times the mean of P, whatever m is, so neither S nor the
-threshold changes scale when the window is changed. S stays within 0 and 2^64 - 1,
+threshold changes scale when the window is changed. Because of the floor, S can
+settle up to 2^m - 1 below that value, which is less than one unit of P. S stays within 0 and 2^64 - 1,
 so it needs no saturation. The time constant is 2^m slots.
 
 4. Units
@@ -260,8 +263,9 @@ Each path has its own capture. It starts at ``slot_start`` and takes the chain
 index of the first valid sample. Every valid sample stores its feedback and its
 reference word until 1,024 samples are stored. A sample whose chain index
 differs from the one being captured restarts that path's capture with the new
-index, and that sample becomes sample 0. A capture still short of 1,024 samples
-when the capture timeout expires is abandoned. A valid sample is accepted in any
+index, and that sample becomes sample 0. A completed capture ignores later samples, a chain-index change included. A
+capture still short of 1,024 samples when the capture timeout expires is
+abandoned. A valid sample is accepted in any
 cycle, so the rate of one sample per two cycles is not a limit of the block.
 
 4.3 Correlator and tracker

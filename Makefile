@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# Makefile    Build, test and sign-off targets of rpe
+# ---------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+NUM_CORES    ?= 4
+VARIANT      ?= base
+PYTHON       ?= python3
+RESULTS      := build/flow/$(VARIANT)/results/asap7/rpe/$(VARIANT)
+CONFIG       := signoff/rpe.toml
+
+.PHONY: all cases check-cases model-test unit bench mutants synth floorplan place \
+        check-floorplan early ci clean
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Model, cases and unit tests
+# ---------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+unit:
+	bash tests/unit/run.sh
+
+# ---------------------------------------------------------------------------
+# Bench and mutants on the RTL
+# ---------------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/mutants
+
+# ---------------------------------------------------------------------------
+# Implementation flow
+# ---------------------------------------------------------------------------
+
+synth floorplan place:
+	$(MAKE) -C flow $@ VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+
+check-floorplan:
+	$(MAKE) -C flow check VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+
+early:
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+ci: check-cases model-test unit mutants place check-floorplan early
+
+clean:
+	rm -rf build/flow build/signoff

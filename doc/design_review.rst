@@ -1,0 +1,179 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst    Review findings of the rpe plan and their cover
+   ---------------------------------------------------------------------------
+
+=====================================
+Radiated-Power Estimator Review Table
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding that held is listed below with its
+failing case, its severity, the fix that the specification now carries, and
+the bench run or flow run that covers it. Bench runs are named by their
+``+test`` argument. A cover marked "open" has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a reset the corrector reads gains that were never written and the
+       first pass adds to an unwritten running sum, so every result is unknown.
+     - high
+     - The sequencer initializes gains, averages, weights, excitations and
+       steering before it accepts ``slot_start``.
+     - ``first_slot``; the four-state simulation (open)
+   * - R2
+     - The kit's models OR a write into the old word, so 5 + 3 is stored as 13;
+       two shapes have empty models.
+     - high
+     - Own model of each shape: a write replaces the word, a read returns the
+       old word, read data is unknown after a cycle without a read.
+     - ``average`` (read-modify-write of every sum across passes); gate
+       simulation (open)
+   * - R3
+     - Registers behind idle clock gates see no edge during reset and keep
+       their power-up values.
+     - high
+     - Each gate's enable is ORed with its domain's synchronized reset.
+     - ``resets``; the four-state simulation (open)
+   * - R4
+     - A Q0.14 gain cannot hold unity, a hot chain clips, and a large step
+       diverges.
+     - high
+     - Gains in Q2.12, update with R' in [1/2, 1), saturation in the tracker
+       and the corrector.
+     - ``gain_track``
+   * - R5
+     - A running sum that only grows raises ``over_limit`` for compliant power
+       and never clears it.
+     - high
+     - Leaky average with window register m, flag evaluated again at every
+       pass end.
+     - ``average``
+   * - R6
+     - Lane counts other than 2, 4 and 8 miss the grid-pass budget.
+     - medium
+     - ``LANES`` is 2, 4 or 8, and other values stop elaboration.
+     - elaboration check (open); ``workload`` figure ``grid_pass_cycles``
+   * - R7
+     - A grant held over ``slot_start`` loses the slot, and weights written
+       across the correct phase tear.
+     - high
+     - The grid pass runs in every slot; capture to correct are skipped while
+       the grant is held or a load is open; a load closes at a commit.
+     - ``skip``, ``weight_load``
+   * - R8
+     - A core reset alone breaks the port contracts: beats pair wrongly, DPD
+       reads never return, words are lost silently.
+     - high
+     - ``res_last`` marks the second beat, a core reset drops the grant and
+       cancels reads, the ring records the reset, and each port's loss is
+       specified.
+     - ``core_reset``
+   * - R9
+     - Back-to-back ring accesses outrun the four-phase crossing and a packet
+       is lost.
+     - medium
+     - One access outstanding; a packet that finds the crossing open is
+       answered busy.
+     - ``ring``, ``resets``
+   * - R10
+     - An RVT clock tree exceeds 350 ps of insertion delay.
+     - high
+     - LVT or SLVT clock cells, clock wire estimated on M5.
+     - clock-arrival table after the tree (open)
+   * - R11
+     - The logic budget omitted scan-flop delays and OCV, by 90 ps.
+     - medium
+     - 770 ps of logic per cycle.
+     - placed timing at SS with scan flops, gates, OCV and uncertainty
+   * - R12
+     - An SRAM lead and unbalanced gated branches do not fit one 80 ps window.
+     - high
+     - Equal depth for every flop group; SRAM clock pins on early taps after
+       the tree.
+     - clock-arrival table at both corners (open)
+   * - R13
+     - The unit estimates and the outline disagree, and the core may be too
+       short for the macro columns.
+     - medium
+     - The first synthesis sets the cell count and the outline; columns are
+       rearranged if needed, never the utilization.
+     - first synthesis and the floorplan check
+
+2. Later findings
+=================
+
+The cases below were found after the first review, by working further cases
+through the plan. Each holds for the plan as it stood, and the specification
+now carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - With the correct phase after capture, correlate and track, the grid pass
+       ends about 4,200 cycles more than 262,144 / ``LANES`` after
+       ``slot_start``, past the 2,000-cycle allowance.
+     - high
+     - Correct and the grid pass run first, beside capture, correlate and
+       track, so a tracked gain takes effect in the next slot.
+     - ``workload`` figure ``grid_pass_cycles``
+   * - R15
+     - A weight load opened after ``slot_start`` but before the correct phase
+       lets the corrector read a half-loaded set.
+     - high
+     - The correct phase starts at ``slot_start``, and a weight word accepted
+       after it waits in the port until the phase ends.
+     - ``weight_load``
+   * - R16
+     - DPD data left in the weight SRAMs is used as beam weights in the next
+       slot.
+     - high
+     - A DPD write to a weight word opens a weight load, so the correct phase
+       is skipped until the set is committed again.
+     - ``weight_load``
+   * - R17
+     - A stalled result port stops the pass, later ``slot_start`` pulses are
+       ignored, and ``over_limit`` stays low while the power rises.
+     - high
+     - An ignored ``slot_start`` raises ``over_limit``, which falls only after
+       a pass with no ignored slot and no average over the threshold.
+     - ``backpressure``
+   * - R18
+     - A half-range weight times a permitted gain of 1.3 - j1.3 saturates the
+       16-bit excitation, so power is under-reported by 2.3 dB.
+     - high
+     - Excitations are held at half scale (13 fraction bits dropped), and P(d)
+       and the threshold carry the factor of 1/4.
+     - ``gain_track``
+   * - R19
+     - At small steps the gain update rounds to zero and the gain stops far
+       from C / R.
+     - high
+     - A dither uniform in one LSB, from a specified xorshift generator, is
+       added before truncation.
+     - ``gain_track``; model self-test of the mean convergence
+   * - R20
+     - Lengthening the averaging window clears ``over_limit`` for seconds
+       while the power is above the limit.
+     - high
+     - S is held as the average with 16 fraction bits, so neither S nor the
+       threshold scales with m.
+     - ``window``

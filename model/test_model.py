@@ -1,0 +1,504 @@
+# ---------------------------------------------------------------------------
+# test_model.py    Self-test of the rpe reference model
+# ---------------------------------------------------------------------------
+
+import os
+import random
+import subprocess
+import sys
+import time
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import rpe_model
+from rpe_model import Block, Xorshift32, capture_path, correlate, track_gain
+
+CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
+
+
+# ===========================================================================
+# Independent packing and decoding
+# ===========================================================================
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >= (1 << (bits - 1)) else value
+
+
+def pair(real, imaginary, bits):
+    mask = (1 << bits) - 1
+    return ((int(real) & mask) << bits) | (int(imaginary) & mask)
+
+
+def weight_words(weights):
+    """weights[l, e] complex integers to the 512 table words."""
+    words = []
+    for address in range(512):
+        memory, element, row = address >> 8, (address >> 2) & 0x3F, address & 3
+        low = weights[8 * memory + 2 * row, element]
+        high = weights[8 * memory + 2 * row + 1, element]
+        words.append(pair(low.real, low.imag, 16)
+                     | (pair(high.real, high.imag, 16) << 32))
+    return words
+
+
+def steering_halves(steering):
+    """steering[d, e] complex integers to the 4,096 table halves."""
+    halves = [0] * 4096
+    for bank in range(8):
+        for direction in range(256):
+            word = 0
+            for index in range(8):
+                value = steering[direction, 8 * bank + index]
+                word |= pair(value.real, value.imag, 8) << (16 * index)
+            base = bank * 512 + direction * 2
+            halves[base] = word & ((1 << 64) - 1)
+            halves[base + 1] = word >> 64
+    return halves
+
+
+def read_hex(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("//"):
+                words.append(int(line, 16))
+    return words
+
+
+# ===========================================================================
+# Floating-point reference
+# ===========================================================================
+
+def float_excitations(weights, gains):
+    product = weights * gains[numpy.newaxis, :]
+    real = numpy.clip(numpy.floor(product.real / 8192 + 0.5), -32768, 32767)
+    imaginary = numpy.clip(numpy.floor(product.imag / 8192 + 0.5), -32768, 32767)
+    return real + 1j * imaginary
+
+
+def float_power(steering, excitations):
+    factor = steering @ excitations.T
+    assert numpy.all(factor.real == numpy.round(factor.real))
+    real = [[int(v) for v in row] for row in factor.real]
+    imaginary = [[int(v) for v in row] for row in factor.imag]
+    power = []
+    for direction in range(256):
+        energy = sum(r * r + i * i for r, i in zip(real[direction], imaginary[direction]))
+        power.append((energy + (1 << 14)) >> 15)
+    approximate = numpy.sum(numpy.abs(factor) ** 2, axis=1) / 2 ** 15
+    return power, approximate
+
+
+def random_complex(rng, shape, low, high):
+    real = rng.integers(low, high, size=shape, endpoint=True)
+    imaginary = rng.integers(low, high, size=shape, endpoint=True)
+    return (real + 1j * imaginary).astype(numpy.complex128)
+
+
+def loaded_block(weights, steering, gains, window=3, threshold=None):
+    block = Block()
+    block.configure(step=4, window=window, timeout=100,
+                    threshold=rpe_model.RESET_THRESHOLD if threshold is None
+                    else threshold)
+    block.load_weights(weight_words(weights))
+    block.load_steering(steering_halves(steering))
+    block.gains = [pair(g.real, g.imag, 14) for g in gains]
+    return block
+
+
+# ===========================================================================
+# Reset and generator
+# ===========================================================================
+
+def test_reset_state():
+    block = Block()
+    assert all(block.gain(e) == (4096, 0) for e in range(64))
+    assert block.averages == [0] * 256
+    assert block.weights == [0] * 512 and block.steering == [0] * 2048
+    assert block.excitations == [0] * 128
+    assert block.generator.state == 0x2545F491
+    result = block.run_slot()
+    assert result.power == [0] * 256 and result.averages == [0] * 256
+    assert result.over_limit == 0
+    assert [result.beats[2 * d] >> 56 for d in range(256)] == list(range(256))
+
+
+def test_xorshift_against_numpy():
+    state = numpy.array([0x2545F491], dtype=numpy.uint32)
+    generator = Xorshift32()
+    for _ in range(2000):
+        state ^= state << numpy.uint32(13)
+        state ^= state >> numpy.uint32(17)
+        state ^= state << numpy.uint32(5)
+        assert generator.dither() == int(state[0]) >> 13
+    assert generator.state == int(state[0])
+
+
+# ===========================================================================
+# Arithmetic
+# ===========================================================================
+
+def test_complex_products():
+    rng = random.Random(1)
+    for _ in range(5000):
+        a, b, c, d = (rng.randrange(-2 ** 15, 2 ** 15) for _ in range(4))
+        product = complex(a, b) * complex(c, d)
+        assert rpe_model.complex_product(a, b, c, d) == (int(product.real), int(product.imag))
+        product = complex(a, b) * complex(c, -d)
+        assert rpe_model.conjugate_product(a, b, c, d) == (int(product.real), int(product.imag))
+
+
+def test_correct_against_float():
+    rng = numpy.random.default_rng(2)
+    weights = random_complex(rng, (16, 64), -32768, 32767)
+    weights[0, :8] = -32768 - 32768j
+    weights[1, :8] = 32767 - 32768j
+    gains = random_complex(rng, (64,), -8192, 8191)
+    gains[:4] = [-8192 - 8192j, 8191 + 8191j, 8191 - 8192j, 4096]
+    block = loaded_block(weights, numpy.zeros((256, 64), complex), gains)
+    block.correct()
+    expected = float_excitations(weights, gains)
+    for element in range(64):
+        for layer in range(16):
+            value = expected[layer, element]
+            assert block.excitation(layer, element) == (int(value.real), int(value.imag))
+
+
+def test_correct_rounds_half_up():
+    gains = numpy.full(64, 4096 + 0j)
+    weights = numpy.zeros((16, 64), complex)
+    weights[0, 0] = 1 + 3j
+    weights[1, 0] = -1 - 3j
+    block = loaded_block(weights, numpy.zeros((256, 64), complex), gains)
+    block.correct()
+    assert block.excitation(0, 0) == (1, 2)
+    assert block.excitation(1, 0) == (0, -1)
+
+
+@pytest.mark.parametrize("seed,window", [(3, 0), (4, 3), (5, 16)])
+def test_grid_pass_against_float(seed, window):
+    rng = numpy.random.default_rng(seed)
+    weights = random_complex(rng, (16, 64), -16384, 16383)
+    gains = random_complex(rng, (64,), -8192, 8191)
+    steering = random_complex(rng, (256, 64), -128, 127)
+    threshold = int(rng.integers(0, 2 ** 52))
+    block = loaded_block(weights, steering, gains, window, threshold)
+    block.averages = [int(v) for v in rng.integers(0, 2 ** 62, size=256)]
+    previous = list(block.averages)
+
+    result = block.run_slot()
+
+    power, approximate = float_power(steering, float_excitations(weights, gains))
+    assert result.power == power
+    assert numpy.allclose(result.power, approximate, rtol=1e-12, atol=1)
+    for direction in range(256):
+        target = power[direction] * 65536.0
+        average = previous[direction] + (target - previous[direction]) / 2 ** window
+        assert abs(result.averages[direction] - average) <= 1 + 1e-15 * average
+        over = result.averages[direction] > threshold
+        assert result.beats[2 * direction] == (direction << 56) | (int(over) << 48) | power[direction]
+        assert result.beats[2 * direction + 1] == result.averages[direction]
+    assert result.over_limit == int(any(result.over))
+
+
+def test_grid_pass_extremes():
+    # The largest parts give AF below 2^29 and P below 2^48.
+    weights = numpy.full((16, 64), -32768 - 32768j)
+    gains = numpy.full(64, -8192 + 0j)
+    steering = numpy.full((256, 64), -128 - 128j)
+    block = loaded_block(weights, steering, gains, window=0)
+    result = block.run_slot()
+    power, _ = float_power(steering, float_excitations(weights, gains))
+    assert result.power == power
+    assert 2 ** 46 < max(power) < 2 ** 48
+    assert result.averages[0] == power[0] << 16
+
+
+@pytest.mark.parametrize("window", [0, 1, 2, 4])
+def test_average_settles(window):
+    # constant power of about 1,000 through the model's own grid pass
+    weights = numpy.zeros((16, 64), complex)
+    weights[0, 0] = 114
+    steering = numpy.zeros((256, 64), complex)
+    steering[:, 0] = 100
+    block = loaded_block(weights, steering, numpy.full(64, 4096 + 0j), window)
+    value = 0.0
+    for _ in range(20 * 2 ** window):
+        result = block.run_slot()
+        power = result.power[0]
+        value += (power * 65536.0 - value) / 2 ** window
+        assert abs(result.averages[0] - value) <= 2 ** window
+    assert (power << 16) - 2 ** window < result.averages[0] <= power << 16
+
+
+# ===========================================================================
+# Capture, correlate, track
+# ===========================================================================
+
+def chain_samples(chain, count, start=0):
+    return [(chain, (start + n) & 0xFFFFFFFF, (n * 7) & 0xFFFFFFFF) for n in range(count)]
+
+
+def test_capture_restart_and_timeout():
+    samples = chain_samples(5, 300) + chain_samples(9, 1024, 1000)
+    chain, pairs = capture_path(samples, 2, 4096)
+    assert chain == 9 and len(pairs) == 1024 and pairs[0][0] == 1000
+
+    # 1,024 samples at gap 2 end at edge 2,047; the limit is inclusive
+    samples = chain_samples(9, 1024)
+    assert capture_path(samples, 2, 2047) is not None
+    assert capture_path(samples, 2, 2046) is None
+    assert capture_path(samples, 1, 1024) is not None
+    assert capture_path(samples, 1, 1023) is None
+    assert capture_path(chain_samples(9, 1000), 2, 65535) is None
+
+    # a complete capture ignores later chain changes
+    samples = chain_samples(9, 1024) + chain_samples(3, 10)
+    assert capture_path(samples, 2, 65535)[0] == 9
+
+
+def test_correlate_against_float():
+    rng = numpy.random.default_rng(6)
+    feedback = random_complex(rng, (1024,), -32768, 32767)
+    reference = random_complex(rng, (1024,), -32768, 32767)
+    pairs = [(pair(f.real, f.imag, 16), pair(r.real, r.imag, 16))
+             for f, r in zip(feedback, reference)]
+    correlation, power = correlate(pairs)
+    expected = numpy.sum(feedback * numpy.conj(reference))
+    assert correlation == (int(expected.real), int(expected.imag))
+    assert power == int(numpy.sum(numpy.abs(reference) ** 2))
+    assert abs(correlation[0]) < 2 ** 42 and power < 2 ** 42
+
+
+def observation(rng, gain, amplitude=12000):
+    reference = random_complex(rng, (1024,), -amplitude, amplitude)
+    feedback = numpy.round(reference * gain / 4096)
+    feedback = numpy.clip(feedback.real, -32768, 32767) + 1j * numpy.clip(feedback.imag, -32768, 32767)
+    correlation = numpy.sum(feedback * numpy.conj(reference))
+    power = int(numpy.sum(numpy.abs(reference) ** 2))
+    return (int(correlation.real), int(correlation.imag)), power
+
+
+@pytest.mark.parametrize("step", [0, 1, 2, 4, 6])
+def test_tracker_converges_to_ratio(step):
+    rng = numpy.random.default_rng(10 + step)
+    target = 5161 + 5161j
+    correlation, power = observation(rng, target)
+    ratio = complex(*correlation) / power * 4096
+    generator = Xorshift32()
+    gain = (4096, 0)
+    value = 4096 + 0j
+    reference_fraction = power / 2 ** power.bit_length()
+    for _ in range(60 * 2 ** step):
+        gain = track_gain(gain, correlation, power, step, generator)
+        value += (ratio - value) * reference_fraction / 2 ** step
+        assert abs(complex(*gain) - value) < 4 + 2 ** step
+    assert abs(complex(*gain) - ratio) < 2 + 2 ** (step / 2)
+
+
+def test_tracker_dither_is_unbiased():
+    rng = numpy.random.default_rng(20)
+    correlation, power = observation(rng, 4200 - 300j)
+    generator = Xorshift32()
+    gain = (4096, 0)
+    length = power.bit_length()
+    reference_scaled = power >> (length - 16)
+    error = [(c >> (length - 16)) - ((g * reference_scaled) >> 12)
+             for c, g in zip(correlation, gain)]
+    steps = [[], []]
+    for _ in range(20000):
+        new_gain = track_gain(gain, correlation, power, 15, generator)
+        for part in range(2):
+            steps[part].append(new_gain[part] - gain[part])
+    for part in range(2):
+        expected = error[part] / 2 ** 19
+        mean = numpy.mean(steps[part])
+        sigma = numpy.sqrt(abs(expected) * (1 - abs(expected)) / 20000) + 1e-9
+        assert abs(mean - expected) < 5 * sigma
+
+
+def test_tracker_zero_reference_and_saturation():
+    generator = Xorshift32()
+    assert track_gain((123, -456), (0, 0), 0, 0, generator) == (123, -456)
+    assert generator.state == 0x2545F491
+
+    rng = numpy.random.default_rng(21)
+    correlation, power = observation(rng, 10240 - 10240j, 6000)
+    gain = (4096, 0)
+    for _ in range(4):
+        gain = track_gain(gain, correlation, power, 0, generator)
+    assert gain == (8191, -8192)
+
+    # a ratio beyond 16 saturates the scaled correlation at 20 bits
+    correlation, power = (40 * 2 ** 20, -40 * 2 ** 20), 2 ** 20
+    gain = track_gain((0, 0), correlation, power, 15, Xorshift32(0x12345678))
+    assert gain in [(a, b) for a in (0, 1) for b in (-1, 0)]
+
+
+def test_tracker_updates_path_zero_first():
+    rng = numpy.random.default_rng(22)
+    block = Block()
+    block.configure(step=1, timeout=4096)
+    samples = []
+    for gain in (3277 + 1229j, 4506 - 819j):
+        reference = random_complex(rng, (1024,), -12000, 12000)
+        feedback = numpy.round(reference * gain / 4096)
+        samples.append([(9, pair(f.real, f.imag, 16), pair(r.real, r.imag, 16))
+                        for f, r in zip(feedback, reference)])
+    result = block.run_slot((samples[0], samples[1]), 2)
+    generator = Xorshift32()
+    expected = (4096, 0)
+    for path in range(2):
+        correlation, power = correlate([(f, r) for _, f, r in samples[path]])
+        expected = track_gain(expected, correlation, power, 1, generator)
+    assert result.gains_after[9] == expected
+    assert block.generator.state == generator.state
+
+
+# ===========================================================================
+# Skip rules and table port
+# ===========================================================================
+
+def test_skip_keeps_excitations_gains_and_dither():
+    rng = numpy.random.default_rng(30)
+    weights = random_complex(rng, (16, 64), -16384, 16383)
+    steering = random_complex(rng, (256, 64), -128, 127)
+    block = loaded_block(weights, steering, numpy.full(64, 4096 + 0j))
+    block.configure(timeout=4096)
+    first = block.run_slot()
+    samples = (chain_samples(3, 1024), chain_samples(4, 1024))
+
+    block.write_table(0x0005, 0x0123456789ABCDEF)
+    assert block.weight_load_open
+    state = block.generator.state
+    gains = list(block.gains)
+    excitations = list(block.excitations)
+    skipped = block.run_slot(samples, 2)
+    assert skipped.skipped and block.generator.state == state
+    assert block.gains == gains and block.excitations == excitations
+    assert skipped.power == first.power
+    assert all((skipped.beats[2 * d] >> 49) & 1 for d in range(256))
+
+    block.write_table(0x0200, 0)
+    resumed = block.run_slot()
+    assert not resumed.skipped
+    assert not any((resumed.beats[2 * d] >> 49) & 1 for d in range(256))
+
+    block.write_dpd(0x900, 0)
+    assert block.dpd_weights and block.run_slot().skipped
+    assert block.run_slot(dpd_grant=False).skipped
+    block.write_table(0x0200, 0)
+    assert not block.run_slot().skipped
+    assert block.run_slot(dpd_grant=True).skipped
+
+
+def test_steering_halves_pair_with_last_half_zero():
+    block = Block()
+    block.write_table(0x1000, 0x1111)
+    block.write_table(0x0300, 5)
+    block.write_table(0x1003, 0x2222)
+    assert block.steering[1] == (0x2222 << 64) | 0x1111
+    block.write_table(0x1202, 0x3333)
+    block.write_table(0x1009, 0x4444)
+    assert block.steering[4] == (0x4444 << 64) | 0x3333
+    assert block.steering[256 + 1] == 0
+
+
+# ===========================================================================
+# Generated cases
+# ===========================================================================
+
+def case_file(case, name):
+    path = os.path.join(CASES, case, name)
+    with open(path) as handle:
+        assert handle.readline() == "// generated by model/gen_cases.py (do not edit)\n"
+    return read_hex(path)
+
+
+def decode_weights(words):
+    weights = numpy.zeros((16, 64), complex)
+    for address, word in enumerate(words):
+        memory, element, row = address >> 8, (address >> 2) & 0x3F, address & 3
+        for half in range(2):
+            part = word >> (32 * half)
+            weights[8 * memory + 2 * row + half, element] = complex(
+                to_signed(part >> 16, 16), to_signed(part, 16))
+    return weights
+
+
+def decode_steering(halves):
+    steering = numpy.zeros((256, 64), complex)
+    for bank in range(8):
+        for direction in range(256):
+            base = bank * 512 + direction * 2
+            word = halves[base] | (halves[base + 1] << 64)
+            for index in range(8):
+                part = word >> (16 * index)
+                steering[direction, 8 * bank + index] = complex(
+                    to_signed(part >> 8, 8), to_signed(part, 8))
+    return steering
+
+
+@pytest.mark.parametrize("case", ["workload", "skip", "capture"])
+def test_case_first_slot_from_files(case):
+    # Slot 0 of these cases runs with unity gains and zero averages.
+    config = case_file(case, "config.hex")
+    step, window, threshold = config[1:4]
+    weights = decode_weights(case_file(case, "weights_1.hex"))
+    steering = decode_steering(case_file(case, "steering_1.hex"))
+    power, _ = float_power(steering, float_excitations(weights, numpy.full(64, 4096 + 0j)))
+    expect = case_file(case, "expect_0.hex")
+    assert len(expect) == 512
+    over = 0
+    for direction in range(256):
+        average = (power[direction] << 16) >> window
+        flag = int(average > threshold)
+        over |= flag
+        assert expect[2 * direction] == (direction << 56) | (flag << 48) | power[direction]
+        assert expect[2 * direction + 1] == average
+    assert case_file(case, "over_0.hex") == [over]
+
+
+def test_case_first_slot_is_zero():
+    expect = case_file("first_slot", "expect_0.hex")
+    assert expect == [value for d in range(256) for value in (d << 56, 0)]
+    assert case_file("first_slot", "over_0.hex") == [0]
+
+
+def test_case_flags_follow_the_purpose():
+    def over_flags(case, slots):
+        return [case_file(case, "over_%d.hex" % k)[0] for k in range(slots)]
+    assert over_flags("average", 6) == [0, 1, 1, 0, 0, 0]
+    assert over_flags("window", 4) == [1, 1, 1, 1]
+    expect = case_file("workload", "expect_1.hex")
+    flags = [(expect[2 * d] >> 48) & 1 for d in range(256)]
+    assert 0 < sum(flags) < 256
+    expect = case_file("skip", "expect_1.hex")
+    assert all((expect[2 * d] >> 49) & 1 for d in range(256))
+
+
+def test_case_files_are_current():
+    completed = subprocess.run(
+        [sys.executable, os.path.join(HERE, "gen_cases.py"), "--check"],
+        capture_output=True, text=True, timeout=300)
+    assert completed.returncode == 0, completed.stderr
+
+
+def test_slot_time():
+    rng = numpy.random.default_rng(40)
+    weights = random_complex(rng, (16, 64), -16384, 16383)
+    steering = random_complex(rng, (256, 64), -128, 127)
+    block = loaded_block(weights, steering, numpy.full(64, 4096 + 0j))
+    block.configure(timeout=4096)
+    samples = (chain_samples(3, 1024), chain_samples(4, 1024))
+    start = time.perf_counter()
+    block.run_slot(samples, 2)
+    assert time.perf_counter() - start < 2.0
