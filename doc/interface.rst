@@ -21,6 +21,11 @@ in cycle n is sampled at edge n. Unless stated otherwise, a response that is
 said to follow a request by k cycles is driven in cycle n + k when the request
 is sampled at edge n.
 
+Resets are asserted asynchronously at the pins and act synchronously inside.
+From the third rising edge of ``clk`` after ``rst_n`` falls until it rises, every
+core output is zero. From the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls until it rises, ``ring_out_valid`` is low.
+
 Edge 0 of the core is the first rising edge of ``clk`` at which ``rst_n`` is
 high after a reset. Edge 0 of the ring is the first rising edge of ``ring_clk``
 at which ``ring_rst_n`` is high after a reset.

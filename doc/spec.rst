@@ -285,10 +285,11 @@ Lane k holds the layers l with l mod ``LANES`` = k. The loop order is direction,
 then element, then the 16 / ``LANES`` layers of each lane, so every lane uses the
 same steering phasor a(d, e) in a cycle, and each lane holds 16 / ``LANES``
 complex accumulators. The steering read is one cycle from the SRAM clock, through
-an 8-way bank select and an 8-way element select, into a 16-bit register in each
-lane. The excitation row of element e, all 16 layers from both excitation SRAMs,
+an 8-way element select at each bank and an 8-way bank select, into a 16-bit
+register in each lane. Each bank thus sends 16 wires, not 128, toward the lanes. The excitation row of element e, all 16 layers from both excitation SRAMs,
 is read once for each direction and element, and held in a 512-bit register from
-which each lane selects its layers.
+which each lane selects its layers. The result port sends at most one beat
+every two cycles, which is far more than one record for each direction needs.
 
 At the end of each direction the accumulators are copied to shadow registers.
 The power unit forms the 16 squared magnitudes, one layer per cycle, and sums
