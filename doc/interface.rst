@@ -324,7 +324,8 @@ still be done.
 Requests at addresses 0xFF00 and above are answered by the node itself, without
 the crossing, with status 0. Address 0xFF00 is the node status, with bit 0 set
 when the core has been reset since the bit was last cleared (a write with bit 0
-set clears it) and bit 1 high while the core is in reset. Other addresses read
+set clears it) and bit 1 high while the core is in reset. A ring reset clears
+bit 0, which is set again at once if the core is still in reset. Other addresses read
 zero.
 
 8.3 Resets

@@ -1,0 +1,293 @@
+# ---------------------------------------------------------------------------
+# check_floorplan.tcl    Floorplan and scan targets of a placed database
+# ---------------------------------------------------------------------------
+
+# CHECK_ODB is the placed design and SYNTH_ODB its synthesized netlist. Any
+# missed target gives exit status 1.
+
+set failures 0
+
+proc verdict {name passed detail} {
+  upvar #0 failures failures
+  if {$passed} {
+    puts [format "PASS  %-16s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-16s %s" $name $detail]
+    incr failures
+  }
+}
+
+foreach variable {CHECK_ODB SYNTH_ODB} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    puts "FAIL  setup            $variable is not set or names no file"
+    exit 1
+  }
+}
+if {![info exists ::env(MAX_ROUTING_LAYER)]} {
+  puts "FAIL  setup            MAX_ROUTING_LAYER is not set"
+  exit 1
+}
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(SYNTH_ODB)
+set synth_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $synth_area / $core_area}]
+verdict utilization [expr {abs($utilization - 52.0) <= 1.0}] \
+  [format "%.2f%% of the core at the synthesized netlist (52 +- 1)" $utilization]
+
+set core_aspect [expr {double([$core dx]) / [$core dy]}]
+set die_aspect  [expr {double([$die dx]) / [$die dy]}]
+verdict aspect [expr {abs($core_aspect - 1.6) <= 0.02 && abs($die_aspect - 1.6) <= 0.02}] \
+  [format "core %.4f, die %.4f (1.6 +- 0.02)" $core_aspect $die_aspect]
+verdict core_height [expr {[microns [$core dy]] >= 184.0}] \
+  [format "%.2f um (168 um macro columns and a 16 um strip)" [microns [$core dy]]]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+set macros 0
+set misplaced {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                    [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  if {[$inst getOrient] ni {R0 MY} || !$inside || ![$inst isFixed]} {
+    lappend misplaced "[$inst getName] ([$inst getOrient], [$inst getPlacementStatus])"
+  }
+}
+verdict macros [expr {$macros == 22 && ![llength $misplaced]}] \
+  "$macros macros, R0 or MY, fixed, inside the core; off: [join $misplaced {, }]"
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc expected_edge {name} {
+  switch -glob $name {
+    orx*       { return west }
+    dpd_*      { return north }
+    wt_*       -
+    res_*      -
+    over_limit -
+    slot_start { return east }
+    default    { return south }
+  }
+}
+
+set pins 0
+set wrong {}
+set buses [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr pins
+  set name [$bterm getName]
+  set edge [expected_edge $name]
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    lappend wrong "$name ([llength $bpins] pins)"
+    continue
+  }
+  set boxes [[lindex $bpins 0] getBoxes]
+  set box [lindex $boxes 0]
+  set layer [[$box getTechLayer] getName]
+  switch $edge {
+    west  { set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [$box yMin] }
+    east  { set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [$box yMin] }
+    north { set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [$box xMin] }
+    south { set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [$box xMin] }
+  }
+  set wanted [expr {$edge in {west east} ? "M4" : "M5"}]
+  if {!$on_edge || $layer ne $wanted} {
+    lappend wrong "$name (wanted $edge on $wanted, $layer)"
+  }
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    dict lappend buses $base [list $bit $along]
+  }
+}
+verdict pin_edges [expr {![llength $wrong]}] "$pins pins; off: [join $wrong {, }]"
+
+set unordered {}
+dict for {base bits} $buses {
+  set previous ""
+  foreach bit [lsort -integer -index 0 $bits] {
+    if {$previous ne "" && [lindex $bit 1] <= $previous} {
+      lappend unordered $base
+      break
+    }
+    set previous [lindex $bit 1]
+  }
+}
+verdict pin_order [expr {![llength $unordered]}] \
+  "[dict size $buses] buses in bit order along their edge; off: [join $unordered {, }]"
+
+# ---------------------------------------------------------------------------
+# Routing layers and the M7 keep-out
+# ---------------------------------------------------------------------------
+
+verdict routing_layer [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] \
+  "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER) (M7)"
+
+set m7 [$tech findLayer M7]
+set half_width [expr {[$m7 getWidth] / 2}]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set wanted [dict create]
+for {set index 0} {$index < [llength $tracks]} {incr index 3} {
+  set x [lindex $tracks $index]
+  dict set wanted [list [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]] 1
+}
+set found [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m7} continue
+  dict set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+set missing 0
+dict for {key value} $wanted {
+  if {![dict exists $found $key]} {
+    incr missing
+  }
+}
+set extra [expr {[dict size $found] - ([dict size $wanted] - $missing)}]
+verdict m7_keepout [expr {$missing == 0 && $extra == 0}] \
+  "[dict size $found] M7 obstructions on [llength $tracks] tracks, [dict size $wanted] reserved;\
+   $missing reserved tracks open, $extra obstructions elsewhere"
+
+# No supply shape of the block may sit on a reserved track or closer to it
+# than the M7 spacing
+set spacing [$m7 getSpacing]
+set clashes 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set boxes {}
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        lassign [$wire getViaXY] via_x via_y
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $m7} {
+            lappend boxes [list [expr {[$via_box xMin] + $via_x}] [expr {[$via_box xMax] + $via_x}]]
+          }
+        }
+      } elseif {[$wire getTechLayer] eq $m7} {
+        lappend boxes [list [$wire xMin] [$wire xMax]]
+      }
+      foreach box $boxes {
+        lassign $box low high
+        set first [lsearch -integer -sorted -bisect $tracks [expr {$low - $half_width - $spacing}]]
+        for {set index [expr {max($first, 0)}]} {$index < [llength $tracks]} {incr index} {
+          set x [lindex $tracks $index]
+          if {$x - $half_width - $spacing >= $high} break
+          if {$index % 3 == 0 && $x + $half_width + $spacing > $low} {
+            incr clashes
+          }
+        }
+      }
+    }
+  }
+}
+verdict m7_supply [expr {$clashes == 0}] "$clashes supply shapes on reserved M7 tracks"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Driver of a net, seen through buffers: {port NAME}, {flop INSTANCE} or
+# {other DESCRIPTION}
+proc source_of {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list other "undriven [$net getName]"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match SDFH* $master]} {
+      return [list flop $inst]
+    } else {
+      return [list other $master]
+    }
+  }
+}
+
+set plain {}
+set scanned_synchronizers {}
+set looped 0
+set heads 0
+set chained 0
+set other {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set synchronizer [expr {[string match *sync_stage* [$inst getName]] || [regexp {_sync\.[^.]+$} [$inst getName]]}]
+  if {[string match DFFHQN* $master] && !$synchronizer} {
+    lappend plain [$inst getName]
+  }
+  if {![string match SDFH* $master]} continue
+  if {$synchronizer} {
+    lappend scanned_synchronizers [$inst getName]
+  }
+  lassign [source_of [[$inst findITerm SI] getNet]] kind source
+  if {$kind eq "port" && [string match scan_in* $source]} {
+    incr heads
+  } elseif {$kind eq "flop" && $source eq $inst} {
+    incr looped
+  } elseif {$kind eq "flop"} {
+    incr chained
+  } else {
+    lappend other "[$inst getName] from $source"
+  }
+}
+verdict scan_flops [expr {![llength $plain] && ![llength $scanned_synchronizers]}] \
+  "[llength $plain] plain flops outside the synchronizers [lrange $plain 0 4],\
+   [llength $scanned_synchronizers] scanned synchronizer flops [lrange $scanned_synchronizers 0 4]"
+
+# Before stitching every scan input is looped to its own flop; after it,
+# eight chains start at scan_in and no loop is left
+if {$heads == 0 && $chained == 0} {
+  verdict scan_chains [expr {$looped > 0 && ![llength $other]}] \
+    "not stitched: $looped scan inputs looped to their own QN; off: [lrange $other 0 4]"
+} else {
+  verdict scan_chains [expr {$heads == 8 && $looped == 0 && ![llength $other]}] \
+    "$heads chains from scan_in (8), $chained links, $looped loops; off: [lrange $other 0 4]"
+}
+
+puts "$failures failed"
+exit [expr {$failures > 0}]
