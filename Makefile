@@ -12,7 +12,7 @@ RESULTS      := build/flow/$(VARIANT)/results/asap7/rpe/$(VARIANT)
 CONFIG       := signoff/rpe.toml
 
 .PHONY: all cases check-cases model-test unit bench mutants synth floorplan place \
-        check-floorplan early ci clean
+        check-floorplan early ci clean picture
 
 all: place
 
@@ -63,3 +63,15 @@ ci: check-cases model-test unit mutants place check-floorplan early
 
 clean:
 	rm -rf build/flow build/signoff
+
+# ---------------------------------------------------------------------------
+# Layout picture of the placed design
+# ---------------------------------------------------------------------------
+
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/layout.def \
+	  openroad -no_init -exit flow/scripts/write_def.tcl > build/picture/write_def.log
+	$${PYTHON_EXE:-python3} flow/scripts/picture.py build/picture/layout.def runs/layout_place.png 1600 1000
+	$${PYTHON_EXE:-python3} flow/scripts/picture.py build/picture/layout.def runs/layout_place_small.png 640 400

@@ -217,7 +217,8 @@ lost.
 
 ``over_limit`` is low after a core reset. It is high in the cycle in which the
 first beat of a record with flag bit 0 set is first presented, and in every
-later cycle until it falls. It can fall only at the end of a grid pass, and it is
+later cycle until it falls. It can rise up to two cycles before that beat is
+presented, when the record enters the queue. It can fall only at the end of a grid pass, and it is
 then low from the cycle after the last beat of that pass is transferred if, and
 only if, no record of the pass had flag bit 0 set and no ``slot_start`` was
 ignored between that pass's start and its last beat. A ``slot_start`` that is

@@ -24,6 +24,47 @@ name = "shift"
 sdc  = ["flow/constraints/rpe_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Clocks and ports beyond the locked limits
+# ---------------------------------------------------------------------------
+
+# The ring clock carries the core clock's uncertainty, which is tighter than
+# its 10 ns period needs
+[[timing.clock]]
+name           = "ring_clk"
+uncertainty_ns = [0.008, 0.030]
+
+# In shift mode the functional ports keep their budgets
+[[timing.port]]
+name     = "orx*"
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "dpd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["wt_*", "res_*", "over_limit", "slot_start"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# In shift mode the reset synchronizers are bypassed, so the tester drives
+# both resets as data at 100 MHz
+[[timing.port]]
+name     = ["rst_n", "ring_rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ---------------------------------------------------------------------------
 # Port drivers and loads, as the interface specification states
 # ---------------------------------------------------------------------------
 

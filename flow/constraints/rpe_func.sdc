@@ -122,7 +122,3 @@ set_input_delay  {*}$ring_clock 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# The chains are shifted only in shift mode, where their ports are timed.
-# In this mode scan_in feeds no selected input and scan_out is not read.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
