@@ -173,9 +173,19 @@ def case_average():
     return case
 
 
+# Element 40 tracks to the gain 8191 - 8192j. Layers 0 and 1 then round to
+# -32767 in the real and in the imaginary part, one inside the saturation
+# bound, and layers 2 and 3 to -32769 and +32769, one past it.
+CORNER_WORD    = 4 * 40
+CORNER_WEIGHTS = ((pack_complex(0, -32767, 16) | pack_complex(32767, 0, 16) << 32),
+                  (pack_complex(-1, -32768, 16) | pack_complex(-32768, 1, 16) << 32))
+
+
 def case_gain_track():
     case = Case("gain_track")
     case.weight_sets[1] = weight_set(103, full_range_elements=(5, 40))
+    case.weight_sets[1][CORNER_WORD] = CORNER_WEIGHTS[0]
+    case.weight_sets[1][CORNER_WORD + 1] = CORNER_WEIGHTS[1]
     case.steering_sets[1] = steering_set(203)
     hot = q12(1.26, 1.26)
     moved = q12(-1.50, -1.00)

@@ -485,6 +485,29 @@ def test_case_flags_follow_the_purpose():
     assert all((expect[2 * d] >> 49) & 1 for d in range(256))
 
 
+def test_case_gain_track_reaches_the_saturation_corner():
+    import gen_cases
+    case = gen_cases.case_gain_track()
+    block = Block()
+    corners = set()
+    for slot in case.slots[:3]:
+        block.configure(step=slot.step, window=slot.window, timeout=slot.timeout)
+        if slot.weights:
+            block.load_weights(case.weight_sets[slot.weights])
+        if slot.steering:
+            block.load_steering(case.steering_sets[slot.steering])
+        block.run_slot(slot.samples, slot.gap)
+        gain = block.gain(40)
+        for layer in range(4):
+            real, imaginary = rpe_model.complex_product(*block.weight(layer, 40), *gain)
+            corners.add(("re", layer, (real + 4096) >> 13))
+            corners.add(("im", layer, (imaginary + 4096) >> 13))
+    assert {("re", 0, -32767), ("im", 1, -32767), ("re", 2, -32769), ("im", 3, 32769)} <= corners
+    excitations = [block.excitation(layer, 40) for layer in range(4)]
+    assert excitations[0][0] == -32767 and excitations[1][1] == -32767
+    assert excitations[2][0] == -32768 and excitations[3][1] == 32767
+
+
 def test_case_files_are_current():
     completed = subprocess.run(
         [sys.executable, os.path.join(HERE, "gen_cases.py"), "--check"],

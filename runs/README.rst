@@ -18,7 +18,8 @@ Run             Stage reached       WNS (ps)     TNS (ps)   Hold  Overflow  DRC 
 ==============  ==================  ===========  =========  ====  ========  ====  ===============================
 ``trial``       synthesis           --           --         --    --        --    103,372 cells, 33,867 um2
 ``lanes2``      detailed placement  +64.1        0          --    --        --    93,269 cells, 11,085 um2; 52.02%
-``early``       early sign-off      --           --         --    --        --    3 checks passed, 2 failed
+``early``       early sign-off      --           --         --    --        --    5 of 5 checks passed on ``base``
+``base``        detailed placement  +99.5        0          --    --        --    93,624 cells, 11,143 um2; 52.00%
 ``bench``       bench and mutants   --           --         --    --        --    16 of 16 bench items; 24 of 30
 ==============  ==================  ===========  =========  ====  ========  ====  ===============================
 
@@ -29,5 +30,6 @@ The records are:
 
 * ``synthesis_lanes.rst``: the first synthesis and the choice of ``LANES``,
 * ``placement_lanes2.rst``: the first placement of the full design,
+* ``placement_base.rst``: the placement from the committed files,
 * ``early_signoff.rst``: the early sign-off run on that database,
 * ``bench_mutants.rst``: the bench and the first mutant run.

@@ -31,5 +31,14 @@ port budgets in ``shift``    the locked budgets name the ``func`` mode only     
                                                                                 ``signoff/rpe.toml``
 ===========================  ================================================  ==========================================
 
-A second early run on the same database, with these fixes, is recorded in the
-project's README.
+With these fixes, the early run on the database of run ``base`` passed every
+check that it makes (five minutes)::
+
+   PASS  placement    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF PARTIAL rpe (not signed off): 5 passed
+
+Not judged by an early run: slack, the clock tree, parasitics and the routed
+checks.

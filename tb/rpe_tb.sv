@@ -41,6 +41,7 @@ module rpe_tb;
   real         ring_phase_ns  = 2.73;
   int          error_limit    = 10;
   bit          options_ready  = 1'b0;
+  bit          core_clock_held = 1'b0;
 
   // =========================================================================
   // Ports
@@ -140,7 +141,7 @@ module rpe_tb;
     wait (options_ready);
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      clk = core_clock_held ? 1'b0 : ~clk;
     end
   end
 

@@ -631,6 +631,34 @@
     reg_expect(REG_CONTROL, 32'h00000039);
   endtask
 
+  // The core clock is held low with rst_n high, so the crossing opens and
+  // the core never answers before the response leaves.
+  task automatic ring_core_clock_stopped();
+    logic [3:0]  status;
+    logic [31:0] data;
+    bit          lost;
+    note("core clock stopped with a core read in the crossing");
+    core_clock_held = 1'b1;
+    wait (clk === 1'b0);
+    ring_cycles(2);
+    ring_access(1'b0, REG_ID, 32'd0, status, data, lost);
+    if (lost || status != 4'd3)
+      fail($sformatf("ID read with clk stopped: status %0d lost %0d, status 3 expected", status, lost));
+    ring_cycles(20);
+    ring_access(1'b0, REG_CONTROL, 32'd0, status, data, lost);
+    if (lost || status != 4'd1)
+      fail($sformatf("read with clk stopped and the crossing open: status %0d lost %0d, status 1 expected", status, lost));
+
+    note("core clock restarted");
+    core_clock_held = 1'b0;
+    ring_cycles(14);
+    ring_access(1'b0, REG_ID, 32'd0, status, data, lost);
+    if (lost || status != 4'd0 || data !== ID_VALUE)
+      fail($sformatf("ID read 14 ring cycles after clk restarted: status %0d data %08h, status 0 and %08h expected",
+                     status, data, ID_VALUE));
+    check_registers();
+  endtask
+
   task automatic run_ring();
     logic [3:0]  status;
     logic [31:0] data;
@@ -712,6 +740,7 @@
     reg_expect(REG_NODE_STATUS, 32'd0);
     until_core_edge(INIT_EDGE + 10);
     check_registers();
+    ring_core_clock_stopped();
   endtask
 
   // =========================================================================

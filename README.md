@@ -6,10 +6,10 @@ from two observation receivers, applies the gains to the 16-layer beam weights,
 and computes the radiated power of every layer over a 256-direction grid once
 per 0.5 ms slot. The power of each direction and its running average leave on a
 result port, and an over-limit flag feeds the EIRP limiter. The block is flat
-ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros and about 93,000
+ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros and about 93,600
 standard cells at two evaluator lanes.
 
-![Placed layout, run lanes2](runs/layout_place_small.png)
+![Placed layout, run base](runs/layout_place_small.png)
 
 The design is **not signed off**. It is placed, with an ideal clock; the clock
 tree, routing, GDS and the full sign-off are the next stage.
@@ -18,12 +18,12 @@ tree, routing, GDS and the full sign-off are the next stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed (ideal clock) | 1.0 GHz, slack within 5% of the period | WNS +64.1 ps, TNS 0 | `lanes2` |
+| Core clock at SS, placed (ideal clock) | 1.0 GHz, slack within 5% of the period | WNS +99.5 ps, TNS 0 | `base` |
 | Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,150 cycles (1,078 over 131,072) | bench `workload` |
 | Evaluator lanes | 2 to 8 | 2 | `trial`, `lanes2` |
-| Cells, planned about 50,000 (sign-off limit 150,000) | nearest 50,000 of 2, 4, 8 lanes | 93,291 at 2 lanes, 103,372 at 4 | `lanes2`, `trial` |
-| Utilization and aspect | 52%, 1.6:1 | 52.02%, 1.6008; core 319.8 x 199.8 um | `lanes2` |
-| SLVT share | at most 25% of cells | 16.2% at synthesis | `lanes2` |
+| Cells, planned about 50,000 (sign-off limit 150,000) | nearest 50,000 of 2, 4, 8 lanes | 93,646 at 2 lanes, 103,372 at 4 | `base`, `trial` |
+| Utilization and aspect | 52%, 1.6:1 | 52.00%, 1.6000; core 320.1 x 200.1 um, die 327.0 x 204.4 um | `base` |
+| SLVT share | at most 25% of cells | 19.4% at synthesis | `base` |
 | Bench on RTL | every run passes | 12 of 12 runs, 40 s | bench |
 | Mutants | 85% of 30, 70% of 20 in control | 80% of 30 (24), control draw passed | bench |
 | Clock insertion delay | at most 350 ps | not built yet | open |
@@ -31,9 +31,10 @@ tree, routing, GDS and the full sign-off are the next stage.
 | Hold buffers | under 10% of cell area | not repaired yet | open |
 | Static IR drop | at most 2% per rail | not analyzed yet | open |
 
-The bench figures come from commit `27f35cf`. The placement figures come from
-run `lanes2`, which used the RTL of that commit before the last control fixes,
-with the flow of commit `7e0c5b2`. The runs are recorded in `runs/`.
+The RTL of every figure is that of commit `27f35cf`. The placement figures come
+from run `base`, a clean clone of commit `7e0c5b2` taken through `make place`.
+The bench and mutant figures come from the bench of this commit. The runs are
+recorded in `runs/`.
 
 ## Closed and open
 
