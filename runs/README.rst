@@ -20,7 +20,7 @@ Run             Stage reached       WNS (ps)     TNS (ps)   Hold  Overflow  DRC 
 ``lanes2``      detailed placement  +64.1        0          --    --        --    93,269 cells, 11,085 um2; 52.02%
 ``early``       early sign-off      --           --         --    --        --    5 of 5 checks passed on ``base``
 ``base``        detailed placement  +99.5        0          --    --        --    93,624 cells, 11,143 um2; 52.00%
-``bench``       bench and mutants   --           --         --    --        --    16 of 16 bench items; 24 of 30
+``bench``       bench and mutants   --           --         --    --        --    16 of 16 bench items; 26 of 30
 ==============  ==================  ===========  =========  ====  ========  ====  ===============================
 
 Hold is not judged before the clock tree is built, and global routing has not

@@ -29,7 +29,7 @@ Survivor                                    Test added                          
 ==========================================  ==================================================  ==========
 ring node status of an unanswered request   ``ring`` stops ``clk`` and expects status 3, then   caught
                                             status 1 while the crossing stays open
-corrector saturation bound                  ``gain_track`` drives excitations of exactly        see below
+corrector saturation bound                  ``gain_track`` drives excitations of exactly        caught
                                             -32767 and -32769 in both parts
 correlator final adders (two)               none yet                                            survives
 tracker leading one, bit 39                 none yet                                            survives
@@ -42,3 +42,11 @@ so only an excitation of -32767 tells it apart, and the mutant survived. The
 case now drives -32767 in the real and in the imaginary part. The model's
 self-test checks that the case reaches both corners, and it fails when the
 weight is moved by one.
+
+The fourth run (``--only lock,design,bench,mutants``, eight threads) then passed
+the bench again and caught 26 of 30 in the draw over all modules, which meets
+the bar. Its only failure was the pending row for mutants, under which nothing
+failed any more, so the row was removed. Two survivors of the control draw
+remain, within its bar: a lane clock gate's enable stuck at 1, which changes
+power only, and one bit of the table port's drain counter. The runs took 42 s
+in all while two placement runs shared the machine, against 38.8 s alone.

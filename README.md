@@ -25,7 +25,7 @@ tree, routing, GDS and the full sign-off are the next stage.
 | Utilization and aspect | 52%, 1.6:1 | 52.00%, 1.6000; core 320.1 x 200.1 um, die 327.0 x 204.4 um | `base` |
 | SLVT share | at most 25% of cells | 19.4% at synthesis | `base` |
 | Bench on RTL | every run passes | 12 of 12 runs, 40 s | bench |
-| Mutants | 85% of 30, 70% of 20 in control | 80% of 30 (24), control draw passed | bench |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), control draw passed | bench |
 | Clock insertion delay | at most 350 ps | not built yet | open |
 | Skew window, flops and SRAM pins | at most 80 ps | not built yet | open |
 | Hold buffers | under 10% of cell area | not repaired yet | open |
@@ -47,14 +47,22 @@ Closed:
   (`tb/`), whose twelve runs pass;
 * the flow through detailed placement (`flow/`), with the floorplan, pins, M7
   reservation, power grid and scan-flop swap written as hooks, and placed slack
-  at SS inside the period.
+  at SS inside the period;
+* mutants in CI: 26 of 30 caught, and the control draw passed;
+* the early sign-off on the placed database: every check it makes passes.
 
-Open, each listed in `signoff/pending`:
+Open (not yet run, so no check fails and `signoff/pending` is empty):
 
-* mutants: 24 of 30 caught (80%) against 85%;
-* scan stitching, clock tree, routing, GDS and the full sign-off in both modes;
-* the four-state simulation, the scan shift simulation and the clock-arrival
-  table.
+* scan stitching, clock tree, routing, GDS and the full sign-off in both modes,
+  with coverage and gate simulation;
+* the four-state simulation, the scan shift simulation, the clock-arrival
+  table and the hold-buffer share;
+* four mutants of the draw over all modules still survive (two correlator adder
+  bits, one tracker leading-one bit, the ring reset synchronizer), within the
+  bar;
+* the flow's repair constraints still time `scan_en` into the ring-domain scan
+  enables, so the flow's own placement report shows -3.2 ns on paths that
+  neither sign-off mode has.
 
 ## Use
 
