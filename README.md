@@ -51,7 +51,7 @@ Closed:
 * mutants in CI: 26 of 30 caught, and the control draw passed;
 * the early sign-off on the placed database: every check it makes passes.
 
-Open (not yet run, so no check fails and `signoff/pending` is empty):
+Open (not yet run, so no check that CI runs fails, and `signoff/pending` has no row):
 
 * scan stitching, clock tree, routing, GDS and the full sign-off in both modes,
   with coverage and gate simulation;
