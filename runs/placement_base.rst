@@ -42,7 +42,17 @@ are not stitched yet, and the check reports them so.
 
 The flow's own placement report still shows -3,194.4 ps from ``scan_en`` into
 ring-domain scan enables, for the reason given in ``placement_lanes2.rst``.
-These paths are not timed in either sign-off mode, and the repair constraints
-are to be corrected before the clock tree is built.
+These paths are not timed in either sign-off mode. The cause is that the
+one-period bound between the two clocks overrides the multicycle path that the
+repair constraints gave ``scan_en``. The repair constraints now bound
+``scan_en`` to the 10 ns shift period with ``set_max_delay`` and drop its hold
+check. A placement with that change, on an earlier copy of the RTL at
+``LANES`` = 4 (run ``flow4``, 73 minutes on four threads), had no failing
+endpoint::
+
+   setup WNS +23.4 ps, TNS 0, worst path u_steer_sram_6 rd_out to a lane's
+   steering register
+
+The placement from the committed files has not been repeated with the change.
 
 ``layout_place.png`` is this database.

@@ -8,7 +8,9 @@ source $::env(RPE_FUNC_SDC)
 # flow times them at the functional clock with scan_en left free
 unset_case_analysis [get_ports scan_en]
 
-# scan_en changes only between shift and capture at the tester's 100 MHz,
-# so its fanout to the scan flops and clock gates gets ten core cycles
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-set_multicycle_path 9  -hold  -from [get_ports scan_en]
+# scan_en changes only between shift and capture, at the tester's 100 MHz.
+# Its fanout to the scan flops and clock gates of both clocks is bounded to
+# the shift period, which also overrides the bound between the two clocks,
+# and has no hold check.
+set_max_delay 10000 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

@@ -60,9 +60,10 @@ Open (not yet run, so no check that CI runs fails, and `signoff/pending` has no 
 * four mutants of the draw over all modules still survive (two correlator adder
   bits, one tracker leading-one bit, the ring reset synchronizer), within the
   bar;
-* the flow's repair constraints still time `scan_en` into the ring-domain scan
-  enables, so the flow's own placement report shows -3.2 ns on paths that
-  neither sign-off mode has.
+* run `base` was placed before the repair constraints bounded `scan_en` to the
+  shift period, so its own flow report shows -3.2 ns on `scan_en` paths that
+  neither sign-off mode has; the corrected constraints were placed only on an
+  earlier four-lane copy of the RTL (run `flow4`, WNS +23.4 ps).
 
 ## Use
 
