@@ -23,7 +23,8 @@ is sampled at edge n.
 
 Resets are asserted asynchronously at the pins and act synchronously inside.
 From the third rising edge of ``clk`` after ``rst_n`` falls until it rises, every
-core output is zero. From the third rising edge of ``ring_clk`` after
+core output but ``res_data`` is zero. ``res_data`` is not reset and is defined
+only while ``res_valid`` is high. From the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls until it rises, ``ring_out_valid`` is low.
 
 Edge 0 of the core is the first rising edge of ``clk`` at which ``rst_n`` is

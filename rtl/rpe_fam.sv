@@ -76,7 +76,8 @@ module rpe_fam #(
         if (c > 0)
           next[c] += height[c-1] / 3 + ((height[c-1] % 3 == 2) ? 1 : 0);
       end
-      height = next;
+      for (int c = 0; c < WZ; c++)
+        height[c] = next[c];
     end
     return shape;
   endfunction

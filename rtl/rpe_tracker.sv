@@ -45,6 +45,7 @@ module rpe_tracker (
   function automatic logic [6:0] leading_one(input logic [63:0] value);
     logic [63:0]      found;
     logic [63:0][5:0] position;
+    logic [5:0]       merged;
     for (int i = 0; i < 64; i++) begin
       found[i]    = value[i];
       position[i] = 6'd0;
@@ -52,12 +53,13 @@ module rpe_tracker (
     for (int level = 0; level < 6; level++) begin
       for (int i = 0; i < (32 >> level); i++) begin
         if (found[2*i+1]) begin
-          position[i]        = position[2*i+1];
-          position[i][level] = 1'b1;
+          merged        = position[2*i+1];
+          merged[level] = 1'b1;
         end else begin
-          position[i]        = position[2*i];
-          position[i][level] = 1'b0;
+          merged        = position[2*i];
+          merged[level] = 1'b0;
         end
+        position[i] = merged;
         found[i] = found[2*i] | found[2*i+1];
       end
     end
