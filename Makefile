@@ -11,8 +11,8 @@ PYTHON       ?= python3
 RESULTS      := build/flow/$(VARIANT)/results/asap7/rpe/$(VARIANT)
 CONFIG       := signoff/rpe.toml
 
-.PHONY: all cases check-cases model-test unit bench mutants synth floorplan place \
-        check-floorplan early ci clean picture
+.PHONY: all cases check-cases model-test unit bench mutants verify synth floorplan place \
+        cts grt route finish check-floorplan early ci clean picture
 
 all: place
 
@@ -31,6 +31,7 @@ model-test:
 
 unit:
 	bash tests/unit/run.sh
+	bash tests/unit/lanes.sh
 
 # ---------------------------------------------------------------------------
 # Bench and mutants on the RTL
@@ -42,11 +43,15 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/mutants
 
+# Bench, coverage and mutants from one build of the bench
+verify:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/verify
+
 # ---------------------------------------------------------------------------
 # Implementation flow
 # ---------------------------------------------------------------------------
 
-synth floorplan place:
+synth floorplan place cts grt route finish:
 	$(MAKE) -C flow $@ VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
 check-floorplan:
@@ -56,10 +61,23 @@ early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
 # ---------------------------------------------------------------------------
+# Four-state simulation and coverage
+# ---------------------------------------------------------------------------
+
+.PHONY: fourstate coverage
+
+# The self-test runs the RTL too, and both damaged copies
+fourstate:
+	bash tests/fourstate/run.sh --self-test
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out build/signoff/coverage
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: check-cases model-test unit mutants place check-floorplan early
+ci: check-cases model-test unit fourstate verify place check-floorplan early
 
 clean:
 	rm -rf build/flow build/signoff

@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
          $(if $(RTL_DIR),RTL_DIR=$(call from_root,$(RTL_DIR)))
 
-.PHONY: synth floorplan place check clean
+.PHONY: synth floorplan place cts grt route finish check clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -41,6 +41,18 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" place
+
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" cts
+
+grt: cts
+	$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" grt
+
+route: grt
+	$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" route
+
+finish: route
+	$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" finish
 
 # Floorplan and scan targets of the placed database, against the routing
 # layer that the flow is given

@@ -74,7 +74,32 @@ export MAX_ROUTING_LAYER      = M7
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         ?= 0.60
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/report_place.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# SLVT buffers on M5-estimated wires, with every gated group brought to the
+# depth of the free one. The stock repair after the tree is skipped: the
+# post hook sources the constraints again with the tree built, hangs the
+# SRAMs on early taps, and repairs setup and hold at both corners.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
+                                -root_buf BUFx16f_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RPE_FLOW_SDC           = $(FLOW_DIR)/constraints/rpe_flow.sdc
+export HOLD_SLACK_MARGIN      = 15
+
+# ---------------------------------------------------------------------------
+# Routing and finishing
+# ---------------------------------------------------------------------------
+
+# The fakeram macros have a LEF and no layout
+export GDS_ALLOW_EMPTY        = fakeram.*
 
 # ---------------------------------------------------------------------------
 # Reports

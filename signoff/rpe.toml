@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/orfs/results/asap7/rpe/base/1_2_yosys.v"
-odb   = "build/orfs/results/asap7/rpe/base/6_final.odb"
-gds   = "build/orfs/results/asap7/rpe/base/6_final.gds"
+synth = "build/flow/base/results/asap7/rpe/base/1_2_yosys.v"
+odb   = "build/flow/base/results/asap7/rpe/base/6_final.odb"
+gds   = "build/flow/base/results/asap7/rpe/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -94,6 +94,41 @@ name  = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.sv"]
 
 # ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.sync_stage1", "u_ring_reset_sync.sync_stage2"]
+modes  = ["func"]
+reason = "ring reset, asserted asynchronously and released through two ring_clk flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request_q", "u_ring_node.acknowledge_q", "u_ring_node.core_reset_local_n"]
+reason = "four-phase request and acknowledge of the register crossing, and the core's reset state, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.crossing_address", "u_ring_node.crossing_write", "u_ring_node.crossing_data"]
+to     = ["u_ring_node.reg_address", "u_ring_node.reg_write", "u_ring_node.reg_write_data"]
+reason = "held by the ring side while its request is high, and loaded by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_read_data"]
+to     = ["u_ring_node.response_data"]
+reason = "held by the core while its acknowledge is high, and loaded by the ring side only on the synchronized acknowledge"
+
+# ---------------------------------------------------------------------------
 # Scan, added by the flow
 # ---------------------------------------------------------------------------
 
@@ -102,6 +137,14 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into eight chains by the flow after synthesis"
+
+# A chain that passes from clk flops to ring_clk flops does so through a
+# latch clocked by clk, open while clk is low, so that the ring_clk flop
+# captures with half a period of hold margin
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latch between the clk and ring_clk parts of a chain"
 
 # ---------------------------------------------------------------------------
 # Power

@@ -109,10 +109,15 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Resets and test ports (south)
 # ---------------------------------------------------------------------------
 
-set_input_delay  {*}$core_clock -max 4000 [get_ports {scan_mode scan_en scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0    [get_ports {scan_mode scan_en scan_in[*]}]
-set_output_delay {*}$core_clock -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0    [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_clock -max 4000 [get_ports {scan_mode scan_en}]
+set_input_delay  {*}$core_clock -min 0    [get_ports {scan_mode scan_en}]
+
+# The chains are stitched in function mode too, so their ends carry the
+# east ports' budget
+set_input_delay  {*}$core_clock -max 450 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_clock 0 [get_ports rst_n]
 set_input_delay  {*}$ring_clock 0 [get_ports ring_rst_n]
 

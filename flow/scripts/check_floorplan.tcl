@@ -218,13 +218,14 @@ verdict m7_supply [expr {$clashes == 0}] "$clashes supply shapes on reserved M7 
 # Scan
 # ---------------------------------------------------------------------------
 
-# Driver of a net, seen through buffers: {port NAME}, {flop INSTANCE} or
-# {other DESCRIPTION}
+# Driver of a net, seen through buffers and lockup latches: {port NAME},
+# {flop INSTANCE} or {other DESCRIPTION}, and the latches passed
 proc source_of {net} {
-  while {1} {
+  set latches {}
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        return [list port [$bterm getName] $latches]
       }
     }
     set driver ""
@@ -234,26 +235,49 @@ proc source_of {net} {
       }
     }
     if {$driver eq ""} {
-      return [list other "undriven [$net getName]"]
+      return [list other "undriven [$net getName]" $latches]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[string match DLL* $master]} {
+      lappend latches $inst
+      set net [[$inst findITerm D] getNet]
     } elseif {[string match SDFH* $master]} {
-      return [list flop $inst]
+      return [list flop $inst $latches]
     } else {
-      return [list other $master]
+      return [list other $master $latches]
     }
   }
+  return [list other "path too deep" $latches]
+}
+
+# Clock port of a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return none
 }
 
 set plain {}
 set scanned_synchronizers {}
-set looped 0
-set heads 0
-set chained 0
-set other {}
+set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set synchronizer [expr {[string match *sync_stage* [$inst getName]] || [regexp {_sync\.[^.]+$} [$inst getName]]}]
@@ -261,33 +285,62 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
   if {![string match SDFH* $master]} continue
+  incr scan_flops
   if {$synchronizer} {
     lappend scanned_synchronizers [$inst getName]
   }
-  lassign [source_of [[$inst findITerm SI] getNet]] kind source
-  if {$kind eq "port" && [string match scan_in* $source]} {
-    incr heads
-  } elseif {$kind eq "flop" && $source eq $inst} {
-    incr looped
-  } elseif {$kind eq "flop"} {
-    incr chained
-  } else {
-    lappend other "[$inst getName] from $source"
-  }
 }
 verdict scan_flops [expr {![llength $plain] && ![llength $scanned_synchronizers]}] \
-  "[llength $plain] plain flops outside the synchronizers [lrange $plain 0 4],\
+  "$scan_flops scan flops, [llength $plain] plain flops outside the synchronizers [lrange $plain 0 4],\
    [llength $scanned_synchronizers] scanned synchronizer flops [lrange $scanned_synchronizers 0 4]"
 
-# Before stitching every scan input is looped to its own flop; after it,
-# eight chains start at scan_in and no loop is left
-if {$heads == 0 && $chained == 0} {
-  verdict scan_chains [expr {$looped > 0 && ![llength $other]}] \
-    "not stitched: $looped scan inputs looped to their own QN; off: [lrange $other 0 4]"
-} else {
-  verdict scan_chains [expr {$heads == 8 && $looped == 0 && ![llength $other]}] \
-    "$heads chains from scan_in (8), $chained links, $looped loops; off: [lrange $other 0 4]"
+# Each chain is walked back from scan_out to scan_in. A change of clock
+# needs exactly one lockup latch, and a latch is allowed nowhere else.
+set lengths {}
+set faults {}
+set covered 0
+set lockups 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend faults "scan_out\[$chain\] missing"
+    continue
+  }
+  lassign [source_of [$port getNet]] kind source latches
+  if {[llength $latches]} {
+    lappend faults "latch before scan_out\[$chain\]"
+  }
+  set length 0
+  while {$kind eq "flop" && $length <= $scan_flops} {
+    incr length
+    set flop_clock [clock_root [$source findITerm CLK]]
+    lassign [source_of [[$source findITerm SI] getNet]] kind previous latches
+    if {$kind eq "flop"} {
+      set previous_clock [clock_root [$previous findITerm CLK]]
+      set needed [expr {$previous_clock ne $flop_clock}]
+      if {$needed != [llength $latches]} {
+        lappend faults "[$previous getName] ($previous_clock) to [$source getName] ($flop_clock) through [llength $latches] latches"
+      }
+      foreach latch $latches {
+        incr lockups
+        if {[clock_root [$latch findITerm CLK]] ne $previous_clock} {
+          lappend faults "[$latch getName] not on the launching clock"
+        }
+      }
+    } elseif {[llength $latches]} {
+      lappend faults "latch between scan_in and [$source getName]"
+    }
+    set source $previous
+  }
+  if {$kind ne "port" || $source ne "scan_in\[$chain\]"} {
+    lappend faults "chain $chain starts at $kind $source"
+  }
+  lappend lengths $length
+  incr covered $length
 }
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+verdict scan_chains [expr {[llength $lengths] == 8 && $covered == $scan_flops && $spread >= 0 && $spread <= 1 && ![llength $faults]}] \
+  "lengths {$lengths}, $covered of $scan_flops flops, $lockups lockup latches; faults: [lrange $faults 0 4]"
 
 puts "$failures failed"
 exit [expr {$failures > 0}]
