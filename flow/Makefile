@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
          $(if $(RTL_DIR),RTL_DIR=$(call from_root,$(RTL_DIR)))
 
-.PHONY: synth floorplan place cts grt route finish check clean
+.PHONY: synth floorplan place cts grt route finish eco check clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -53,6 +53,25 @@ route: grt
 
 finish: route
 	$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" finish
+
+# The ECO stage works on a copy of the routed results in a variant of its
+# own, and then writes the final report, netlist and GDS there
+ECO_VARIANT  := $(VARIANT)_eco
+ECO_HOME     := $(PROJECT_ROOT)/build/flow/$(ECO_VARIANT)
+ECO_RESULTS  := $(ECO_HOME)/results/asap7/rpe/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+             WORK_HOME=$(ECO_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
+             DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+             $(if $(RTL_DIR),RTL_DIR=$(call from_root,$(RTL_DIR)))
+
+eco: finish
+	rm -rf $(ECO_HOME)
+	mkdir -p $(ECO_RESULTS)
+	cp -a $(RESULTS)/. $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) do-6_report do-gds
 
 # Floorplan and scan targets of the placed database, against the routing
 # layer that the flow is given

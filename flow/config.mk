@@ -85,7 +85,7 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/report_place.tcl
 # depth of the free one. The stock repair after the tree is skipped: the
 # post hook sources the constraints again with the tree built, hangs the
 # SRAMs on early taps, and repairs setup and hold at both corners.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
                                 -root_buf BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
@@ -104,6 +104,10 @@ export GDS_ALLOW_EMPTY        = fakeram.*
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
+
+# The stock metric reports take about five minutes a stage at this size;
+# the hooks and the sign-off command give the figures instead
+export SKIP_REPORT_METRICS    = 1
 
 # Power analysis stops without resistance on M8 and M9 (PSM-0021)
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/layer_rc.tcl

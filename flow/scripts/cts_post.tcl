@@ -51,8 +51,8 @@ proc rpe_tree_taps {block root} {
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
-    if {$net eq "NULL"} continue
     set upstream [[$inst findITerm A] getNet]
     for {set depth 0} {$depth < 32 && $upstream ne "NULL"} {incr depth} {
       if {[$upstream getName] eq $root} break
@@ -60,7 +60,10 @@ proc rpe_tree_taps {block root} {
       foreach iterm [$upstream getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
       }
-      if {$driver eq "NULL"} { set upstream NULL; break }
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set upstream NULL
+        break
+      }
       set upstream [[[$driver getInst] findITerm A] getNet]
     }
     if {$upstream eq "NULL" || [$upstream getName] ne $root} continue

@@ -1,0 +1,86 @@
+# ---------------------------------------------------------------------------
+# eco.tcl    Timing repair on the routed database
+# ---------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(RPE_FLOW_SDC)
+source [file join [file dirname [info script]] layer_rc.tcl]
+
+# ---------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ---------------------------------------------------------------------------
+
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco.spef
+  read_spef $::env(RESULTS_DIR)/eco.spef
+}
+
+proc eco_slack {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  return [list $setup $hold]
+}
+
+eco_extract
+lassign [eco_slack] setup_before hold_before
+utl::info FLW 980 [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+if {$setup_before >= 0 && $hold_before >= 0} {
+  utl::info FLW 981 "no setup or hold violation: the database is passed on unchanged"
+} else {
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # Every net on a cell that is new, resized or moved is routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 982 "[dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  eco_extract
+  lassign [eco_slack] setup_after hold_after
+  utl::info FLW 983 [format "after the ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+  report_tns
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
