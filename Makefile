@@ -74,6 +74,30 @@ coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out build/signoff/coverage
 
 # ---------------------------------------------------------------------------
+# Sign-off: the flow to GDS with the ECO stage, the command and own checks
+# ---------------------------------------------------------------------------
+
+FINAL := build/flow/$(VARIANT)_eco/results/asap7/rpe/$(VARIANT)_eco
+
+.PHONY: eco signoff full-signoff own-checks
+
+eco:
+	$(MAKE) -C flow eco VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+
+full-signoff:
+	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/full
+
+own-checks:
+	bash tests/own/run.sh $(FINAL) build/own
+
+# Both halves run whatever the other gives, and either failing fails
+signoff: eco
+	status=0; \
+	$(MAKE) full-signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 

@@ -31,7 +31,7 @@ the bench run or flow run that covers it. Bench runs are named by their
      - high
      - The sequencer initializes gains, averages, weights, excitations and
        steering before it accepts ``slot_start``.
-     - ``first_slot``; the four-state simulation (open)
+     - ``first_slot``; the four-state simulation
    * - R2
      - The kit's models OR a write into the old word, so 5 + 3 is stored as 13;
        two shapes have empty models.
@@ -45,7 +45,8 @@ the bench run or flow run that covers it. Bench runs are named by their
        their power-up values.
      - high
      - Each gate's enable is ORed with its domain's synchronized reset.
-     - ``resets``; the four-state simulation (open)
+     - ``resets``; the four-state simulation, which checks the registers
+       behind every clock gate and fails with the reset term removed
    * - R4
      - A Q0.14 gain cannot hold unity, a hot chain clips, and a large step
        diverges.
@@ -64,7 +65,8 @@ the bench run or flow run that covers it. Bench runs are named by their
      - Lane counts other than 2, 4 and 8 miss the grid-pass budget.
      - medium
      - ``LANES`` is 2, 4 or 8, and other values stop elaboration.
-     - elaboration check (open); ``workload`` figure ``grid_pass_cycles``
+     - lane-count elaboration test (3 and 6 stop, 2, 4 and 8 elaborate);
+       ``workload`` figure ``grid_pass_cycles``
    * - R7
      - A grant held over ``slot_start`` loses the slot, and weights written
        across the correct phase tear.

@@ -98,6 +98,12 @@ export HOLD_SLACK_MARGIN      = 15
 # Routing and finishing
 # ---------------------------------------------------------------------------
 
+# Hold repair on global-route estimates stalled at run base: after 850
+# passes it was still adding buffers with the hold TNS unchanged. Timing is
+# repaired on the routed database by the ECO stage instead, with extracted
+# parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # The fakeram macros have a LEF and no layout
 export GDS_ALLOW_EMPTY        = fakeram.*
 

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/base/results/asap7/rpe/base/1_2_yosys.v"
-odb   = "build/flow/base/results/asap7/rpe/base/6_final.odb"
-gds   = "build/flow/base/results/asap7/rpe/base/6_final.gds"
+odb   = "build/flow/base_eco/results/asap7/rpe/base_eco/6_final.odb"
+gds   = "build/flow/base_eco/results/asap7/rpe/base_eco/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -14,6 +14,8 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 # Parasitics of the routed wires
 # ---------------------------------------------------------------------------
 
+define_process_corner -ext_model_index 0 X
+
 proc eco_extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/eco.spef
@@ -21,14 +23,17 @@ proc eco_extract {} {
 }
 
 proc eco_slack {} {
-  set setup [sta::worst_slack_cmd max]
-  set hold  [sta::worst_slack_cmd min]
-  return [list $setup $hold]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                        + [sta::max_fanout_violation_count]}]
+  return [list $setup $hold $electrical]
 }
 
 eco_extract
-lassign [eco_slack] setup_before hold_before
-utl::info FLW 980 [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+lassign [eco_slack] setup_before hold_before electrical_before
+utl::info FLW 980 [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations" \
+                     $setup_before $hold_before $electrical_before]
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -36,17 +41,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair
 # ---------------------------------------------------------------------------
 
-if {$setup_before >= 0 && $hold_before >= 0} {
-  utl::info FLW 981 "no setup or hold violation: the database is passed on unchanged"
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+  utl::info FLW 981 "no violation: the database is passed on unchanged"
 } else {
   set cells_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # Buffers are bounded, since hold repair on estimated wires once went on
+  # adding them without gain
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -verbose
+  repair_design -verbose
+  repair_timing -setup -setup_margin 5 -verbose
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
   detailed_placement
   check_placement -verbose
 
@@ -77,8 +86,9 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   check_placement -verbose
 
   eco_extract
-  lassign [eco_slack] setup_after hold_after
-  utl::info FLW 983 [format "after the ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+  lassign [eco_slack] setup_after hold_after electrical_after
+  utl::info FLW 983 [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violations" \
+                       $setup_after $hold_after $electrical_after]
   report_tns
 }
 
