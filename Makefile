@@ -110,10 +110,12 @@ clean:
 # Layout picture of the placed design
 # ---------------------------------------------------------------------------
 
-PICTURE_ODB ?= $(RESULTS)/3_place.odb
+PICTURE_ODB  ?= $(RESULTS)/3_place.odb
+PICTURE_NAME ?= place
+PICTURE_WIRES ?= cells
 picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/layout.def \
 	  openroad -no_init -exit flow/scripts/write_def.tcl > build/picture/write_def.log
-	$${PYTHON_EXE:-python3} flow/scripts/picture.py build/picture/layout.def runs/layout_place.png 1600 1000
-	$${PYTHON_EXE:-python3} flow/scripts/picture.py build/picture/layout.def runs/layout_place_small.png 640 400
+	$${PYTHON_EXE:-python3} flow/scripts/picture.py build/picture/layout.def runs/layout_$(PICTURE_NAME).png 1600 1000 $(PICTURE_WIRES)
+	$${PYTHON_EXE:-python3} flow/scripts/picture.py build/picture/layout.def runs/layout_$(PICTURE_NAME)_small.png 640 400 $(PICTURE_WIRES)

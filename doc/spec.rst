@@ -422,10 +422,15 @@ at a reset is given in the interface specification.
 
 Scan flops replace every flop except those of the reset synchronizers and the
 ring crossing synchronizers. Eight chains of equal length are stitched by
-location after global placement. In ``shift`` both clocks are driven in phase at
-100 MHz, and a chain that passes from one clock to the other does so once,
-through a lockup latch. In ``scan_mode`` the reset synchronizers pass the reset
-pins through, and ``scan_en`` enables every clock gate through its test enable.
+location after global placement, each running from ``scan_in[i]`` through a
+port buffer, along a strip of the core from west to east, back to
+``scan_out[i]``. The ``ring_clk`` flops open the chain whose strip holds their
+centre, and pass to its ``clk`` flops once, through a lockup latch clocked by
+``ring_clk`` and open while it is low, so that every chain ends on a ``clk``
+flop. The kit's scan flops have only an inverted output, so a chain of odd
+length returns its input inverted. In ``shift`` both clocks are driven in phase
+at 100 MHz. In ``scan_mode`` the reset synchronizers pass the reset pins
+through, and ``scan_en`` enables every clock gate through its test enable.
 
 7. Implementation
 =================

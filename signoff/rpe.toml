@@ -64,6 +64,20 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The scan chain ends carry the east ports' budget in function mode, and the
+# tester's 4 ns in shift mode
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # ---------------------------------------------------------------------------
 # Port drivers and loads, as the interface specification states
 # ---------------------------------------------------------------------------

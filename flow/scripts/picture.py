@@ -9,15 +9,16 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
+routed = len(sys.argv) > 5 and sys.argv[5] == "routed"
 lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 macros = ("fakeram_256x64", "fakeram_256x128", "fakeram7_64x256", "fakeram7_64x28")
 
-# Cells, macros and the die outline; no wires or pins
+# Cells, macros and the die outline, and the signal wires of a routed design
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.macro_resolution_mode = 1
 lefdef.produce_obstructions = False
-lefdef.produce_routing = False
+lefdef.produce_routing = routed
 lefdef.produce_special_routing = False
 lefdef.produce_pins = False
 lefdef.produce_lef_pins = False
