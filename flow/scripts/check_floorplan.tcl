@@ -59,8 +59,8 @@ set core_aspect [expr {double([$core dx]) / [$core dy]}]
 set die_aspect  [expr {double([$die dx]) / [$die dy]}]
 verdict aspect [expr {abs($core_aspect - 1.6) <= 0.02 && abs($die_aspect - 1.6) <= 0.02}] \
   [format "core %.4f, die %.4f (1.6 +- 0.02)" $core_aspect $die_aspect]
-verdict core_height [expr {[microns [$core dy]] >= 184.0}] \
-  [format "%.2f um (168 um macro columns and a 16 um strip)" [microns [$core dy]]]
+verdict core_height [expr {[microns [$core dy]] >= 185.62}] \
+  [format "%.2f um (169.62 um macro columns and a 16 um strip)" [microns [$core dy]]]
 
 # ---------------------------------------------------------------------------
 # Macros

@@ -60,13 +60,18 @@ set port_strip      15.0
 set capture_channel 25.0
 set steer_channel   22.0
 
+# Stacked SRAMs stand two rows apart. Abutted, the upper one's read_data[0]
+# pin on M4 broke spacing to the lower one's obstruction (run base, 12
+# markers left by the router).
+set stack_gap       0.54
+
 lassign [box_of [dict get $srams capture 0]] lx ly ux uy
 set capture_width  [expr {$ux - $lx}]
 set capture_height [expr {$uy - $ly}]
 lassign [box_of [dict get $srams steer 0]] lx ly ux uy
 set steer_width    [expr {$ux - $lx}]
 set steer_height   [expr {$uy - $ly}]
-set column_top     [expr {$core_ly + 4 * $capture_height}]
+set column_top     [expr {$core_ly + 4 * $capture_height + 3 * $stack_gap}]
 
 # ---------------------------------------------------------------------------
 # West: capture SRAMs, stream s in row s, pins facing the channel
@@ -76,7 +81,7 @@ set capture_west_x [on_site [expr {$core_lx + $port_strip}] $core_lx $site_width
 set capture_east_x [on_site [expr {$capture_west_x + $capture_width + $capture_channel}] \
                       $core_lx $site_width]
 for {set index 0} {$index < 8} {incr index} {
-  set y [expr {$core_ly + ($index / 2) * $capture_height}]
+  set y [expr {$core_ly + ($index / 2) * ($capture_height + $stack_gap)}]
   if {$index % 2 == 0} {
     place_sram [dict get $srams capture $index] $capture_west_x $y MY
   } else {
@@ -95,7 +100,7 @@ set steer_x(1) [expr {$steer_x(2) - $steer_width}]
 set steer_x(0) [on_site [expr {$steer_x(1) - $steer_channel - $steer_width}] $core_lx $site_width]
 for {set bank 0} {$bank < 8} {incr bank} {
   set column [expr {$bank / 2}]
-  set y [expr {$core_ly + ($bank % 2) * $steer_height}]
+  set y [expr {$core_ly + ($bank % 2) * ($steer_height + $stack_gap)}]
   set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
   place_sram [dict get $srams steer $bank] $steer_x($column) $y $orientation
 }
@@ -111,7 +116,8 @@ set centre_ux $steer_x(0)
 for {set index 0} {$index < 2} {incr index} {
   set weight [dict get $srams weight $index]
   lassign [box_of $weight] lx ly ux uy
-  place_sram $weight $centre_lx [expr {$column_top - (2 - $index) * ($uy - $ly)}] MY
+  place_sram $weight $centre_lx \
+    [expr {$column_top - (2 - $index) * ($uy - $ly) - (1 - $index) * $stack_gap}] MY
 }
 set weight_ux [expr {$centre_lx + $ux - $lx}]
 
@@ -123,7 +129,7 @@ set excite_width  [expr {$ux - $lx}]
 set excite_height [expr {$uy - $ly}]
 for {set index 0} {$index < 2} {incr index} {
   place_sram [dict get $srams excite $index] [expr {$centre_ux - $excite_width}] \
-    [expr {$column_top - (2 - $index) * $excite_height}] R0
+    [expr {$column_top - (2 - $index) * $excite_height - (1 - $index) * $stack_gap}] R0
 }
 set accum [dict get $srams accum 0]
 lassign [box_of $accum] lx ly ux uy

@@ -57,9 +57,9 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 # Height needed by the macro columns
 # ---------------------------------------------------------------------------
 
-# Four capture SRAMs or two steering banks stand 168 um tall on the south
-# edge, and the north strip above them must hold tapped rows.
-set column_height 168.0
+# Four capture SRAMs, 42 um each with three gaps of 0.54 um, stand 169.62 um
+# tall on the south edge, and the north strip above them must hold tapped rows.
+set column_height 169.62
 set north_strip   16.0
 set needed_height [expr {$column_height + $north_strip}]
 
