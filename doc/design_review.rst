@@ -38,8 +38,9 @@ the bench run or flow run that covers it. Bench runs are named by their
      - high
      - Own model of each shape: a write replaces the word, a read returns the
        old word, read data is unknown after a cycle without a read.
-     - ``average`` (read-modify-write of every sum across passes); gate
-       simulation (open)
+     - ``average`` (read-modify-write of every sum across passes); the
+       sign-off command's gate simulation of the stitched netlist (run
+       ``stitch``)
    * - R3
      - Registers behind idle clock gates see no edge during reset and keep
        their power-up values.
@@ -93,7 +94,8 @@ the bench run or flow run that covers it. Bench runs are named by their
      - An RVT clock tree exceeds 350 ps of insertion delay.
      - high
      - LVT or SLVT clock cells, clock wire estimated on M5.
-     - clock-arrival table after the tree (open)
+     - clock-arrival table after the tree and after routing (run ``base``:
+       missed, 414 ps at SS after routing)
    * - R11
      - The logic budget omitted scan-flop delays and OCV, by 90 ps.
      - medium
@@ -104,7 +106,8 @@ the bench run or flow run that covers it. Bench runs are named by their
      - high
      - Equal depth for every flop group; SRAM clock pins on early taps after
        the tree.
-     - clock-arrival table at both corners (open)
+     - clock-arrival table at both corners (run ``base``: missed, a 254 ps
+       window at SS after routing)
    * - R13
      - The unit estimates and the outline disagree, and the core may be too
        short for the macro columns.

@@ -159,7 +159,7 @@ For each path that completed its capture, with feedback samples f(n) and
 reference samples r(n), n = 0 to 1,023, the correlator forms
 
 * C = sum over n of f(n) conj(r(n)), exact, 43 bits in each part,
-* R = sum over n of |r(n)|^2, exact, 42 bits.
+* R = sum over n of ``|r(n)|^2``, exact, 42 bits.
 
 3.5 Gain update
 ---------------
@@ -363,14 +363,14 @@ d, in bits 16j + 15 to 16j, with I in the upper byte.
 
 The table below gives the clocks in each mode.
 
-==========  ======  =============  ===========================================
-Clock       Mode    Period         Relation
-==========  ======  =============  ===========================================
-``clk``     func    1.0 ns         setup uncertainty 30 ps, hold 8 ps
-``ring_clk`` func   10 ns          asynchronous to ``clk``
-``clk``     shift   10 ns          in phase with ``ring_clk``, timed together
-``ring_clk`` shift  10 ns          in phase with ``clk``
-==========  ======  =============  ===========================================
+============  ======  =============  ===========================================
+Clock         Mode    Period         Relation
+============  ======  =============  ===========================================
+``clk``       func    1.0 ns         setup uncertainty 30 ps, hold 8 ps
+``ring_clk``  func    10 ns          asynchronous to ``clk``
+``clk``       shift   10 ns          in phase with ``ring_clk``, timed together
+``ring_clk``  shift   10 ns          in phase with ``clk``
+============  ======  =============  ===========================================
 
 The clock tree is built from the mid-south clock pin as a trunk to the die
 centre and a balanced distribution to the west, centre and east regions. Its
@@ -483,3 +483,21 @@ and 5% OCV on data and on the unshared clock. A ``fam`` is split after its
 carry-save tree, and a select or control signal with a fanout over 64 is
 registered in copies near its loads. Port inputs of 400 to 500 ps leave about 410
 to 510 ps for the wire to the first register.
+
+7.4 RTL freeze
+--------------
+
+The RTL is frozen at commit ``e14fa1a``. The outline that 52% utilization of
+the synthesized netlist and the 1.6:1 aspect give is fixed with it, as the
+table below shows. Later RTL changes need a reason from a report, a review
+finding or a failing test.
+
+=========================================  ============================
+Figure                                     Value
+=========================================  ============================
+Die                                        327.024 x 204.390 um
+Core                                       320.112 x 200.070 um
+Standard cells at synthesis                93,624 cells, 11,143.2 um2
+Macros                                     22 SRAMs, 22,160.5 um2
+Utilization at the synthesized netlist     52.00%
+=========================================  ============================

@@ -13,18 +13,24 @@ with 5% OCV, 10% derate on the SRAMs and 30 ps of setup uncertainty. A dash
 means that the stage did not produce the figure. Each run has a record in this
 folder.
 
-==============  ==================  ===========  =========  ====  ========  ====  ===============================
-Run             Stage reached       WNS (ps)     TNS (ps)   Hold  Overflow  DRC   Area
-==============  ==================  ===========  =========  ====  ========  ====  ===============================
-``trial``       synthesis           --           --         --    --        --    103,372 cells, 33,867 um2
-``lanes2``      detailed placement  +64.1        0          --    --        --    93,269 cells, 11,085 um2; 52.02%
-``early``       early sign-off      --           --         --    --        --    5 of 5 checks passed on ``base``
-``base``        detailed placement  +99.5        0          --    --        --    93,624 cells, 11,143 um2; 52.00%
-``bench``       bench and mutants   --           --         --    --        --    16 of 16 bench items; 26 of 30
-==============  ==================  ===========  =========  ====  ========  ====  ===============================
+==========  ==================  ========  ========  =========  ========  ===  ==================================
+Run         Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area
+==========  ==================  ========  ========  =========  ========  ===  ==================================
+``trial``   synthesis           --        --        --         --        --   103,372 cells, 33,867 um2
+``lanes2``  detailed placement  +64.1     0         --         --        --   93,269 cells, 11,085 um2; 52.02%
+``early``   early sign-off      --        --        --         --        --   5 of 5 checks passed on ``base``
+``base``    detailed placement  +99.5     0         --         --        --   93,624 cells, 11,143 um2; 52.00%
+``bench``   bench and mutants   --        --        --         --        --   16 of 16 bench items; 26 of 30
+``stitch``  logic checks        --        --        --         --        --   8 chains of 1259; crossings 7 of 7
+``base``    clock tree          +2.8      0         +9.0       --        --   10,230 hold buffers
+``base``    global route        --        --        --         0         --   14.7% of routing resources
+``base``    detailed routing    -96.7     -3,086    -43.3      0         12   94,690 cells, 12,318 um2; 53.84%
+==========  ==================  ========  ========  =========  ========  ===  ==================================
 
-Hold is not judged before the clock tree is built, and global routing has not
-run yet, so the hold, overflow and DRC columns are empty for every run.
+The first ``base`` row is the placement of the previous landing. The other
+``base`` rows are this checkout's run, placed at 81.7 ps of setup slack.
+Hold is not judged before the clock tree is built. Slack after the clock tree
+uses placement parasitics and the flow's repair constraints, at both corners.
 
 The records are:
 
@@ -32,4 +38,8 @@ The records are:
 * ``placement_lanes2.rst``: the first placement of the full design,
 * ``placement_base.rst``: the placement from the committed files,
 * ``early_signoff.rst``: the early sign-off run on that database,
-* ``bench_mutants.rst``: the bench and the first mutant run.
+* ``bench_mutants.rst``: the bench and the first mutant run,
+* ``scan_stitch.rst``: the stitching trials and the logic checks before the tree,
+* ``clock_tree_base.rst``: the clock tree, SRAM taps, hold repair and global
+  routing of run ``base``,
+* ``route_base.rst``: detailed routing, the final database and its checks.

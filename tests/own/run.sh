@@ -26,7 +26,7 @@ run_check() {
   local verdict=FAIL
   [[ $status -eq 0 ]] && verdict=PASS
   local last
-  last=$(grep -E '^(PASS|FAIL)' "$out/$name.log" | tail -1)
+  last=$(grep -E '^(PASS|FAIL|FOURSTATE)' "$out/$name.log" | tail -1)
   results+=("$(printf '%-4s  %-20s  %s' "$verdict" "$name" "${last:-no verdict line, status $status}")")
 }
 
