@@ -81,7 +81,9 @@ by -74.0 to +124.7 ps against the planned 40 to 50 ps.
 The sign-off command ran only its layout checks on this database
 (``--only lock,placement,macros,grid,routing,antenna``): ``placement`` 4 of
 4 and ``grid`` 7 of 7 passed, ``antenna`` is N/A (the kit has no antenna
-rules). The ``macros`` and ``routing`` checks had not finished when this record was written. The full run in both modes, with timing, power, IR drop,
+rules). ``macros`` passed 19 of 19 items, and ``routing`` 5 of 6: the only failing
+item is the twelve M4 spacing markers above (``rules/Metal_Spacing/M4``), and
+the trace found no open, short or wire outside the die. The full run in both modes, with timing, power, IR drop,
 DRC and LVS, has not run on it.
 
 

@@ -81,7 +81,8 @@ Closed:
   M7 reservation and the floorplan check, each seen to fail on a bad input;
 * sign-off checks run on the stitched netlist or the final database so far:
   `size`, `structure`, `crossings`, `equiv`, `rtl`, `gatesim`, `placement`,
-  `grid` and `antenna` (N/A, no rules in the kit) pass.
+  `macros` and `grid` pass, and `antenna` is N/A (no rules in the kit);
+  `routing` fails on the 12 markers only (no open or short).
 
 Open:
 
