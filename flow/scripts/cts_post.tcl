@@ -78,18 +78,13 @@ proc rpe_tree_taps {block root} {
 # SRAM clock pins on early taps
 # ---------------------------------------------------------------------------
 
-# Each SRAM gets its own buffer beside its clock pin, fed from the tap of the
-# register tree whose arrival puts the pin 45 ps ahead of the register mean.
-# Distance costs 0.05 ps per um in the choice.
+# Each SRAM gets its own buffer just outside its pin edge, fed from the tap of
+# the register tree whose arrival puts the pin 45 ps ahead of the register
+# mean. The taps near the east SRAMs are all late leaves, so any tap may
+# serve, and each um of distance counts as 0.05 ps in the choice.
 set lead_target   45.0
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set dbu           [$block getDefUnits]
-set register_mean [rpe_register_mean]
-set taps          [rpe_tree_taps $block clk]
-if {[llength $taps] == 0} {
-  utl::error FLW 972 "no tree taps below clk"
-}
-utl::info FLW 973 [format "register mean arrival %.1f ps, %d taps" $register_mean [llength $taps]]
 
 proc rpe_choose_tap {taps target x y dbu} {
   set best ""
@@ -106,47 +101,86 @@ proc rpe_choose_tap {taps target x y dbu} {
   return $best
 }
 
-# A first guess of 20 ps for the buffer and its wire sets the tap's arrival,
-# and the measured lead corrects it, four times at most
 set sram_buffers {}
 foreach entry $::rpe_sram_clocks {
   set sram_name [lindex $entry 0]
   set sram   [$block findInst $sram_name]
   set pin    [$sram findITerm clk]
-  set box    [$pin getBBox]
+  set pin_box   [$pin getBBox]
+  set macro_box [$sram getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - [$buffer_master getWidth] - $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + $dbu}]
+  }
   set buffer [odb::dbInst_create $block $buffer_master ${sram_name}_clock_buffer]
-  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setLocation $x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${sram_name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  dict set sram_buffers $sram_name [list $buffer [expr {$register_mean - $lead_target - 20.0}]]
+  dict set sram_buffers $sram_name [list $buffer 0.0]
 }
+detailed_placement
+estimate_parasitics -placement
+set register_mean [rpe_register_mean]
+set taps          [rpe_tree_taps $block clk]
+if {[llength $taps] == 0} {
+  utl::error FLW 972 "no tree taps below clk"
+}
+utl::info FLW 973 [format "register mean arrival %.1f ps, %d taps" $register_mean [llength $taps]]
 
-for {set pass 0} {$pass < 5} {incr pass} {
+# A first guess of 55 ps for the buffer and its wire sets the tap's arrival,
+# and the measured lead corrects it. The tap with the smallest error seen is
+# kept.
+dict for {sram_name state} $sram_buffers {
+  dict set sram_buffers $sram_name [list [lindex $state 0] [expr {$register_mean - $lead_target - 55.0}] "" 1e9]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
   set changed 0
   dict for {sram_name state} $sram_buffers {
-    lassign $state buffer target
-    if {$pass > 0} {
-      set lead [expr {$register_mean - [rpe_arrival $sram_name/clk]}]
-      if {abs($lead - $lead_target) <= 3.0} continue
-      set target [expr {$target + $lead - $lead_target}]
-    }
-    set box   [$buffer getBBox]
+    lassign $state buffer target best_net best_error
     set input [$buffer findITerm A]
-    set tap   [rpe_choose_tap $taps $target [$box xMin] [$box yMin] $dbu]
+    if {$pass > 0} {
+      set error [expr {$register_mean - [rpe_arrival $sram_name/clk] - $lead_target}]
+      if {abs($error) < $best_error} {
+        set best_error [expr {abs($error)}]
+        set best_net   [$input getNet]
+      }
+      if {abs($error) <= 4.0} {
+        dict set sram_buffers $sram_name [list $buffer $target $best_net $best_error]
+        continue
+      }
+      set target [expr {$target + $error}]
+    }
+    set box [$buffer getBBox]
+    set tap [rpe_choose_tap $taps $target [$box xMin] [$box yMin] $dbu]
     if {[$input getNet] ne [lindex $tap 0]} {
       if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect [lindex $tap 0]
       incr changed
     }
-    dict set sram_buffers $sram_name [list $buffer $target]
+    dict set sram_buffers $sram_name [list $buffer $target $best_net $best_error]
   }
   if {$changed == 0} break
   estimate_parasitics -placement
   set register_mean [rpe_register_mean]
+  set taps [rpe_tree_taps $block clk]
 }
+
+# The last pass is measured, and each buffer goes back to its best tap
+dict for {sram_name state} $sram_buffers {
+  lassign $state buffer target best_net best_error
+  set input [$buffer findITerm A]
+  set error [expr {$register_mean - [rpe_arrival $sram_name/clk] - $lead_target}]
+  if {abs($error) > $best_error && $best_net ne "NULL" && $best_net ne ""} {
+    $input disconnect
+    $input connect $best_net
+  }
+}
+estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
@@ -154,8 +188,15 @@ set register_mean [rpe_register_mean]
 foreach entry $::rpe_sram_clocks {
   set sram_name [lindex $entry 0]
   set lead [expr {$register_mean - [rpe_arrival $sram_name/clk]}]
-  utl::info FLW 974 [format "%-24s clock %.1f ps, %.1f ps ahead of the register mean" \
-                       $sram_name [rpe_arrival $sram_name/clk] $lead]
+  set buffer [$block findInst ${sram_name}_clock_buffer]
+  set tap_net [[$buffer findITerm A] getNet]
+  set pin_box [[[$block findInst $sram_name] findITerm clk] getBBox]
+  set buffer_box [$buffer getBBox]
+  set distance [expr {(abs([$pin_box xMin] - [$buffer_box xMin]) + abs([$pin_box yMin] - [$buffer_box yMin])) / double($dbu)}]
+  utl::info FLW 974 [format "%-24s clock %.1f ps, %.1f ps ahead of the register mean; buffer in %.1f out %.1f ps, %.1f um from the pin, tap %s" \
+                       $sram_name [rpe_arrival $sram_name/clk] $lead \
+                       [rpe_arrival ${sram_name}_clock_buffer/A] [rpe_arrival ${sram_name}_clock_buffer/Y] \
+                       $distance [$tap_net getName]]
 }
 
 # ---------------------------------------------------------------------------
