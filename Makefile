@@ -84,8 +84,10 @@ FINAL := build/flow/$(VARIANT)_eco/results/asap7/rpe/$(VARIANT)_eco
 eco:
 	$(MAKE) -C flow eco VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
 full-signoff:
-	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/full
+	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 own-checks:
 	bash tests/own/run.sh $(FINAL) build/own

@@ -55,7 +55,8 @@ finish: route
 	$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" finish
 
 # The ECO stage works on a copy of the routed results in a variant of its
-# own, and then writes the final report, netlist and GDS there
+# own, in two sessions (shift-mode hold, then function mode and routing),
+# and then writes the final report, netlist and GDS there
 ECO_VARIANT  := $(VARIANT)_eco
 ECO_HOME     := $(PROJECT_ROOT)/build/flow/$(ECO_VARIANT)
 ECO_RESULTS  := $(ECO_HOME)/results/asap7/rpe/$(ECO_VARIANT)
@@ -70,6 +71,7 @@ eco: finish
 	mkdir -p $(ECO_RESULTS)
 	cp -a $(RESULTS)/. $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-gds
 

@@ -20,6 +20,7 @@ export VERILOG_FILES      = $(RTL_DIR)/rpe_pkg.sv \
 export SYNTH_HDL_FRONTEND = slang
 
 export RPE_FUNC_SDC       = $(FLOW_DIR)/constraints/rpe_func.sdc
+export RPE_SHIFT_SDC      = $(FLOW_DIR)/constraints/rpe_shift.sdc
 export SDC_FILE           = $(FLOW_DIR)/constraints/rpe_flow.sdc
 
 # ---------------------------------------------------------------------------
