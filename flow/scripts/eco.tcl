@@ -22,12 +22,13 @@ report_check_types -max_slew -max_capacitance -violators
 
 if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
   # Buffers are bounded, since hold repair on estimated wires once went on
-  # adding them without gain
+  # adding them without gain. The 10 ps margins cover the change of slack
+  # when every wire is routed again (reported elsewhere as up to 7 ps).
   remove_fillers
   global_route -start_incremental
   repair_design -verbose
-  repair_timing -setup -setup_margin 5 -verbose
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+  repair_timing -setup -setup_margin 10 -verbose
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -36,23 +37,35 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
 }
 
 # ---------------------------------------------------------------------------
-# Routing of every net on a cell that either session added, resized or moved
+# Routing again
 # ---------------------------------------------------------------------------
 
+# Routing only the nets on changed cells, with the other wires kept, failed on
+# run pass1: the router's first pass reported 2.6 million markers and then
+# stopped in checkConnectivity (signal 11) on an untouched net. Every signal
+# wire is therefore removed and routed again along the global routes that the
+# database keeps, as the main routing stage does.
 set touched [eco_touched_nets]
-set destroyed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+if {[dict size $touched] > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
-}
-# Global routing's incremental end has already removed the wires of the nets
-# that it routed again, in either session; the rest are removed here
-utl::info FLW 982 "[dict size $touched] nets on changed cells; $destroyed wires removed here, the others by global routing"
+  utl::info FLW 982 "[dict size $touched] nets on changed cells; all $destroyed signal wires removed to be routed again"
 
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  # The router's settings are those of the flow's routing stage
+  set route_args ""
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$route_args -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
