@@ -11,11 +11,12 @@ standard cells at two evaluator lanes.
 
 ![Routed layout, run base](runs/layout_route_small.png)
 
-The design is **not signed off**. Run `base` took it from synthesis through
-scan stitching, the clock tree, routing and the final report to a GDS, but
-the full `signoff run` in both modes has not run on it, the ECO stage has
-not run, and the routed database misses setup by 96.7 ps at SS and hold by
-43.3 ps at FF, with 12 router markers left.
+The design is **not signed off**. Run `pass1` (`make signoff` from a clean
+clone, `runs/pass1.rst`) took the design from synthesis to a routed GDS with
+0 router markers and through the ECO stage, which left setup at -28.9 ps and
+hold at -17.5 ps in function mode. The full `signoff run` of that database in
+both modes is running as this is written; the figures below that name run
+`base` are from the earlier run.
 
 ## RTL freeze
 
