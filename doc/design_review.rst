@@ -31,7 +31,7 @@ the bench run or flow run that covers it. Bench runs are named by their
      - high
      - The sequencer initializes gains, averages, weights, excitations and
        steering before it accepts ``slot_start``.
-     - ``first_slot``; the four-state simulation
+     - ``first_slot``; the four-state simulation (run ``pass1``: pass)
    * - R2
      - The kit's models OR a write into the old word, so 5 + 3 is stored as 13;
        two shapes have empty models.
@@ -94,27 +94,31 @@ the bench run or flow run that covers it. Bench runs are named by their
      - An RVT clock tree exceeds 350 ps of insertion delay.
      - high
      - LVT or SLVT clock cells, clock wire estimated on M5.
-     - clock-arrival table after the tree and after routing (run ``base``:
-       missed, 414 ps at SS after routing)
+     - clock-arrival table after the tree and after routing (run ``pass1``:
+       missed, 403.6 ps at SS and 292.3 ps at FF after routing)
    * - R11
      - The logic budget omitted scan-flop delays and OCV, by 90 ps.
      - medium
      - 770 ps of logic per cycle.
-     - placed timing at SS with scan flops, gates, OCV and uncertainty
+     - placed timing at SS with scan flops, gates, OCV and uncertainty (run
+       ``pass1``: +69.8 ps); the sign-off command's ``slack`` check after
+       routing (run ``pass1``: -44.8 ps at SS on east port paths, open)
    * - R12
      - An SRAM lead and unbalanced gated branches do not fit one 80 ps window.
      - high
      - Equal depth for every flop group; SRAM clock pins on early taps after
        the tree.
-     - clock-arrival table at both corners (run ``base``: missed, a 254 ps
-       window at SS after routing)
+     - clock-arrival table at both corners (run ``pass1``: missed, a 238.1 ps
+       window at SS and 176.3 ps at FF after routing; SRAM pins -132.0 to
+       +106.1 ps from the 45 ps lead)
    * - R13
      - The unit estimates and the outline disagree, and the core may be too
        short for the macro columns.
      - medium
      - The first synthesis sets the cell count and the outline; columns are
        rearranged if needed, never the utilization.
-     - first synthesis and the floorplan check
+     - first synthesis and the floorplan check; the sign-off command's
+       ``placement`` and ``macros`` checks (run ``pass1``: pass)
 
 2. Later findings
 =================

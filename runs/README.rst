@@ -25,11 +25,19 @@ Run         Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Ar
 ``base``    clock tree          +2.8      0         +9.0       --        --   10,230 hold buffers
 ``base``    global route        --        --        --         0         --   14.7% of routing resources
 ``base``    detailed routing    -96.7     -3,086    -43.3      0         12   94,690 cells, 12,318 um2; 53.84%
+``pass1``   detailed placement  +69.8     0         --         --        --   93,624 cells at synthesis; 52.00%
+``pass1``   clock tree          +1.3      0         +12.2      --        --   9,587 hold buffers
+``pass1``   global route        --        --        --         0         --   14.5% of routing resources
+``pass1``   detailed routing    -16.3     --        -13.0      0         0    598.2 mm, 927,836 vias
+``pass1``   ECO and sign-off    -44.8     -1,611    -4.6       --        *    94,612 cells, 12,328 um2; 53.85%
 ==========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
 ``base`` rows are this checkout's run, placed at 81.7 ps of setup slack.
-Hold is not judged before the clock tree is built. Slack after the clock tree
+Hold is not judged before the clock tree is built. Run ``pass1`` is
+``make signoff`` from a clean clone; its routed slack is OpenSTA's in the ECO
+stage before repair, and its last row is the sign-off command's, after the
+ECO (* 39,416 routing-rule markers from the ECO's reroute, 0 before it). Slack after the clock tree
 uses placement parasitics and the flow's repair constraints, at both corners.
 
 The records are:
@@ -42,4 +50,7 @@ The records are:
 * ``scan_stitch.rst``: the stitching trials and the logic checks before the tree,
 * ``clock_tree_base.rst``: the clock tree, SRAM taps, hold repair and global
   routing of run ``base``,
-* ``route_base.rst``: detailed routing, the final database and its checks.
+* ``route_base.rst``: detailed routing, the final database and its checks,
+* ``pass1.rst``: ``make signoff`` from a clean clone: every stage, the ECO
+  stage, the full sign-off run (summary in ``reports/signoff_pass1.txt``,
+  figures in ``signoff.csv``) and the own checks.

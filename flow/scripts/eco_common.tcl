@@ -13,6 +13,10 @@ proc eco_load {odb sdc} {
   puts $f "# eco_common.tcl: no constraints; the mode's SDC is sourced after the load"
   close $f
   load_design $odb [file tail $none]
+  # The flow's stage scripts set the cells that repair may not use; a run
+  # script must do it itself (run pass1's ECO, without this, inserted 596
+  # HB4xp67 and HB1xp67 hold cells)
+  set_dont_use $::env(DONT_USE_CELLS)
   set ::clock_tree_built 1
   uplevel #0 [list source $sdc]
   uplevel #0 [list source [file join [file dirname [info script]] layer_rc.tcl]]

@@ -9,14 +9,18 @@ result port, and an over-limit flag feeds the EIRP limiter. The block is flat
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros and about 93,600
 standard cells at two evaluator lanes.
 
-![Routed layout, run base](runs/layout_route_small.png)
+![Routed layout, run pass1](runs/layout_route_pass1_small.png)
 
-The design is **not signed off**. Run `pass1` (`make signoff` from a clean
-clone, `runs/pass1.rst`) took the design from synthesis to a routed GDS with
-0 router markers and through the ECO stage, which left setup at -28.9 ps and
-hold at -17.5 ps in function mode. The full `signoff run` of that database in
-both modes is running as this is written; the figures below that name run
-`base` are from the earlier run.
+The design is **not signed off**. Run `pass1` is `make signoff` from a clean
+clone of commit `83b4b45`, continued at `8a6b2fa` for its ECO stage (no input
+of an earlier stage changed; `runs/pass1.rst`). It reached a routed GDS with
+0 router markers, ran the ECO stage, the full `signoff run` in both modes
+(`SIGNOFF FAIL`: 21 checks pass, 6 fail) and the own checks. Every miss stands
+in `signoff/pending` with its figure and cause. The main ones: setup -44.8 ps
+at SS and hold -4.6 ps at FF; the clock tree's insertion (403.6 ps), window
+(238.1 ps) and port-register skew (66.6 ps); static IR drop 2.44%; and the
+ECO's reroute, which left 39,416 routing-rule markers and broke the GDS's
+match with the database where the routing stage's own database was clean.
 
 ## RTL freeze
 
@@ -34,37 +38,43 @@ synthesized netlist and a 1.6:1 aspect give is fixed with it:
 
 ## Targets and results
 
-Figures name their run; the runs are recorded in `runs/`. Run `base` is this
-checkout's flow from synthesis (commit `ed31410`, RTL of `e14fa1a`) through
-detailed routing; its clock-tree stage ran with commit `024b530` and its
-routing with commit `a2f373e`.
+Figures name their run; the runs are recorded in `runs/`. Run `pass1` ran
+every stage at twelve threads; its sign-off figures are those of the
+`signoff run` on the ECO's final database unless the row says otherwise, and
+`runs/signoff.csv` holds its recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed (ideal clock) | 1.0 GHz | WNS +81.7 ps, TNS 0 | `base` |
-| Setup and hold after the clock tree (placement parasitics, both corners) | no negative slack | setup +2.8 ps, hold +9.0 ps | `base` |
-| Global routing | no overflow | 0 overflow, 14.7% of M2 to M7 used | `base` |
-| Detailed routing | no marker | 12 M4 spacing markers at stacked SRAM pins | `base` |
-| Routed timing, `func`, extracted (OpenSTA, not the sign-off command) | no negative slack | setup -96.7 ps SS (81 endpoints), hold -43.3 ps FF (382 endpoints in all) | `base` |
-| M7 tracks reserved for the top level | no block wire on them | 0 of 607 M7 shapes | `base` |
-| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,150 cycles (1,078 over 131,072) | bench `workload` |
+| Core clock at SS, placed (ideal clock) | 1.0 GHz | WNS +69.8 ps, TNS 0 | `pass1` |
+| Setup and hold after the clock tree (placement parasitics, both corners) | no negative slack | setup +1.3 ps, hold +12.2 ps | `pass1` |
+| Global routing | no overflow | 0 overflow, 14.5% of M2 to M7 used | `pass1` |
+| Detailed routing (routing stage) | no marker | 0 markers; sign-off `routing` 6 of 6, `lvs` 7 of 7 on that database | `pass1` |
+| Routed timing, `func`, before the ECO (OpenSTA in the ECO stage) | no negative slack | setup -16.3 ps, hold -13.0 ps; shift-mode hold -151.4 ps | `pass1` |
+| Setup slack, sign-off, all modes and corners | at least 0 | -44.8 ps (`func`, SS, 65 endpoints) | `pass1` |
+| Hold slack, sign-off, all modes and corners | at least 0 | -4.6 ps (FF, both modes, 3 endpoints) | `pass1` |
+| Port registers near the mean clock arrival | within 50 ps | 66.6 ps at SS (148 of 449 over) | `pass1` |
+| Clock-pin slew at TT | at most 60 ps | 89.5 ps at one pin | `pass1` |
+| Clock insertion delay (own table, routed) | at most 350 ps | 403.6 ps SS, 292.3 ps FF | `pass1` |
+| Skew window, flops and SRAM pins (own table, routed) | at most 80 ps | 238.1 ps SS, 176.3 ps FF; SRAM pins -132.0 to +106.1 ps from the 45 ps lead | `pass1` |
+| Static IR drop | at most 2% per rail | 2.44% VDD, 2.30% VSS at 137.4 mW | `pass1` |
+| Routing rules (sign-off `routing`) | no marker | 39,416 after the ECO's reroute; 0 on the routing stage's database | `pass1` |
+| DRC deck beyond the stock rules | no marker | 39,874 after the ECO (6 of them V7.M7.EN.1, also before it) | `pass1` |
+| LVS | every pin on its net | 11 M2 wires of the ECO's database missing from the GDS; 7 of 7 before the ECO | `pass1` |
+| Power at the workload | figure | 137.4 mW (113.7 mW in the SRAMs' Liberty views) | `pass1` |
+| M7 tracks reserved for the top level | no block wire on them | 0 of 445 M7 shapes | `pass1` |
+| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (1,080 over 131,072) | `pass1` |
 | Evaluator lanes | 2 to 8 | 2 | `trial`, `lanes2` |
-| Cells, planned about 50,000 (sign-off limit 150,000) | nearest 50,000 of 2, 4, 8 lanes | 93,624 at 2 lanes, 103,372 at 4 | `base`, `trial` |
-| Utilization and aspect | 52%, 1.6:1 | 52.00%, 1.6000 | `base` |
-| Scan chains | 8 of equal length, shift simulated | 8 of 1,259 flops, one lockup latch; shift passes on the final netlist | `base` |
-| Clock insertion delay | at most 350 ps | 391.5 ps after the tree (SS, placement) | `base` |
-| Skew window, flops and SRAM pins | at most 80 ps | 135.7 ps for the flops alone; SRAM pins -100 to +133 ps from the 45 ps lead | `base` |
-| Hold buffers | under 10% of cell area | 6.05% (10,230 buffers, 745.8 um2) | `base` |
-| SLVT share | at most 25% of cells | 15.19% of cells (routed) | `base` |
-| Bench on RTL | every run passes | 12 of 12 runs, 16 of 16 items | `verify` |
-| Coverage | 90% of lines and branches | 98.9% of lines, 97.4% of branches | `verify` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, control draw passed | `verify` |
-| Gate simulation of the stitched placed netlist | every run passes | 24 of 24 items | `stitch` |
-| Four-state simulation | no control output unknown after reset | pass; self-test catches both damaged copies | `fourstate` |
-| Static IR drop | at most 2% per rail | not analyzed yet | open |
-
-Run `verify` is `make verify` at commit `a2f373e`, and `fourstate` is
-`make fourstate` at `e14fa1a`.
+| Cells, planned about 50,000 (sign-off limit 150,000) | nearest 50,000 of 2, 4, 8 lanes | 93,624 at synthesis, 94,612 routed | `pass1` |
+| Utilization and aspect | 52%, 1.6:1 | 52.00% at synthesis, 53.85% routed; 1.6000 | `pass1` |
+| Scan chains | 8 of equal length, shift simulated | 8 of 1,259 flops, one lockup latch; shift passes on the final netlist | `pass1` |
+| Hold buffers | under 10% of cell area | 6.16% (10,182 cells, 759.6 um2) | `pass1` |
+| SLVT share | at most 25% of cells | 15.23% of cells | `pass1` |
+| Bench on RTL | every run passes | 16 of 16 items | `pass1` |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.4% of branches | `pass1` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% of the draw, 90% of the control draw | `pass1` |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items | `pass1` |
+| Equivalence, RTL match, structure, crossings | pass | pass | `pass1` |
+| Four-state simulation | no control output unknown after reset | pass; self-test catches both damaged copies | `pass1` |
 
 ## Closed and open
 
@@ -75,39 +85,46 @@ Closed:
   and 97.4% branch coverage and 26 of 30 mutants caught;
 * RTL freeze at `e14fa1a`, with the outline above;
 * the flow from synthesis to GDS (`flow/`): scan chains stitched by location
-  after global placement, clock-tree hooks, routing, fill and GDS, with an
-  ECO stage written but not yet run;
+  after global placement, clock-tree hooks, routing to 0 markers, fill and
+  GDS, and an ECO stage in two sessions (shift-mode hold, then function-mode
+  repair and routing);
+* `make signoff` from a clean clone (run `pass1`): the flow to GDS, the ECO
+  stage, the full `signoff run` in both modes at SS, TT and FF with IR drop
+  from the workload's activity, and the own checks; every miss in
+  `signoff/pending`, figures recorded in `runs/signoff.csv`;
 * own checks (`tests/own/run.sh`): scan shift simulation, four-state
   simulation, clock-arrival table, hold-buffer and SLVT shares, utilization,
   M7 reservation and the floorplan check, each seen to fail on a bad input;
-* sign-off checks run on the stitched netlist or the final database so far:
-  `size`, `structure`, `crossings`, `equiv`, `rtl`, `gatesim`, `placement`,
-  `macros` and `grid` pass, and `antenna` is N/A (no rules in the kit);
-  `routing` fails on the 12 markers only (no open or short).
+* sign-off checks that pass on run `pass1`: `design`, `bench`, `coverage`,
+  `mutants`, `gatesim`, `size`, `equiv`, `rtl`, `structure`, `crossings`,
+  `placement`, `macros`, `grid`, `parasitics`, `corners`, `electrical`, `sdc`,
+  `constrained`, `exceptions`, `power` and `goals`; `antenna` is N/A (no rules
+  in the kit).
 
-Open:
+Open (each with its row in `signoff/pending`):
 
-* the full `signoff run signoff/rpe.toml` in both modes has not run, and
-  `signoff/pending` does not exist yet, so no miss has a pending row;
-  `runs/signoff.csv` has not been recorded;
-* routed timing misses (setup -96.7 ps at SS, hold -43.3 ps at FF), for the
-  ECO stage, which has not run;
-* 12 router markers: each stacked SRAM's `read_data[0]` pin is too close to
-  the SRAM below it. The floorplan now leaves 0.54 um between stacked SRAMs
-  (commit `d8614b7`); run `base` was placed before that change;
-* the clock tree misses its targets: 391.5 ps of insertion and a 135.7 ps
-  window at SS after the tree, mostly within the free flops' own tree; the
-  SRAM clock pins stand -100 to +133 ps from the planned 45 ps lead, because
-  their buffers were placed inside the macros and moved after the taps were
-  chosen (`runs/clock_tree_base.rst`). A placed trunk of the flow's own is the
-  next step;
-* the flow's hold repair on global-route parasitics stalled and is skipped;
-* static IR drop and power are not analyzed yet (they are part of the full
-  sign-off run);
-* `make signoff` has not run from a clean checkout;
-* four mutants of the draw over all modules survive (two correlator adder
-  bits, a tracker leading-one bit, the ring reset synchronizer's first stage),
-  within the bar; the bench takes 39 s against its 40 s budget.
+* the ECO stage does not converge: routing every net again after one repair
+  moved setup from -16.3 to -28.9 ps (OpenSTA) and -44.8 ps in sign-off, left
+  39,416 routing-rule markers, 39,874 deck markers and 11 M2 wires missing
+  from the GDS. Routing only the changed nets, which keeps the rest, made the
+  router stop with signal 11. The stage also used hold cells that the flow
+  bars (596 `HB4xp67`/`HB1xp67`); `eco_common.tcl` now sets the list, which
+  has not run. Before the ECO the routed database passed `routing` and `lvs`;
+* hold -4.6 ps at FF on three scan-input paths, and setup -44.8 ps at SS on
+  east port paths;
+* the clock tree: insertion 403.6 ps and a 238.1 ps window at SS; port
+  registers up to 66.6 ps from the mean; one clock pin at 89.5 ps of slew at
+  TT; SRAM taps -132 to +106 ps from the 45 ps lead. The register tree is
+  nine to ten buffers deep, reaches the islands between the eastern SRAM
+  columns late, and the clock port's own net takes 60 ps at SS
+  (`runs/pass1.rst`, section 2);
+* static IR drop 2.44% (VDD) and 2.30% (VSS) at the die centre against 2%;
+* six V7.M7.EN.1 markers where three M7 grid stripes end on the last M8 strap;
+* the floorplan check's chain walk fails on the ECO's hold cells (scan shift
+  passes);
+* three mutants of the draw over all modules survive (a correlator adder bit,
+  a tracker leading-one bit, the ring reset synchronizer's first stage),
+  within the bar.
 
 ## Use
 
@@ -132,7 +149,9 @@ routed database, then runs `signoff run signoff/rpe.toml` (both modes, every
 check) and the own checks of `tests/own/run.sh`: scan shift through every
 chain, the four-state simulation, the clock-arrival table at SS and FF, the
 hold-buffer and SLVT shares, utilization, the M7 reservation and the floorplan
-check. It takes several hours. Other targets are `make bench`, `make place`,
-`make cts`, `make route`, `make finish`, `make eco`, `make check-floorplan`,
+check. It takes several hours (run `pass1`: 2 h 49 min to the routed GDS, then
+the ECO stage, 37 minutes of sign-off and the own checks, at twelve threads).
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Other targets are `make bench`,
+`make place`, `make cts`, `make route`, `make finish`, `make eco`, `make check-floorplan`,
 `make early` and `make picture`. `build/` holds every result and may be a link
 to a cache folder.
