@@ -117,7 +117,7 @@ HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/,rpe.gds rpe.v rpe.lef rpe_slow.spef r
 # Each session writes its log beside the views and shows its end on failure
 handoff_session = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-.PHONY: handoff handoff-update clock-table
+.PHONY: handoff handoff-update clock-table clock-picture
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -207,3 +207,15 @@ picture:
 	  openroad -no_init -exit flow/scripts/write_def.tcl > build/picture/write_def.log
 	$${PYTHON_EXE:-python3} flow/scripts/picture.py build/picture/layout.def runs/layout_$(PICTURE_NAME).png 1600 1000 $(PICTURE_WIRES)
 	$${PYTHON_EXE:-python3} flow/scripts/picture.py build/picture/layout.def runs/layout_$(PICTURE_NAME)_small.png 640 400 $(PICTURE_WIRES)
+
+# ---------------------------------------------------------------------------
+# Clock-tree picture of the final database at SS
+# ---------------------------------------------------------------------------
+
+clock-picture:
+	mkdir -p build/picture
+	CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_CORNER=slow \
+	  CHECK_SDC=flow/constraints/rpe_func.sdc PICTURE_PNG=runs/clock_tree_$(CLOCK_RUN).png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash -threads 4 \
+	  flow/scripts/clock_picture.tcl > build/picture/clock_picture.log 2>&1 \
+	  || { tail -20 build/picture/clock_picture.log; exit 1; }
