@@ -1,17 +1,17 @@
 name,figure,value
 rpe,bench_grid_pass_cycles,132152
 rpe,bench_lanes,2
-rpe,cell_area_um2,11925.9
+rpe,cell_area_um2,11929
 rpe,core_area_um2,64044.8
 rpe,die_area_um2,66840.4
 rpe,excepted_endpoints,184
 rpe,exceptions,10
 rpe,grid_pass_overhead_cycles,1080
-rpe,hold_slack_ns,0.004201
+rpe,hold_slack_ns,0.003546
 rpe,max_delays_ns,1
 rpe,period_ns,1
-rpe,power_mw,86.2272
-rpe,setup_slack_ns,0.04948
+rpe,power_mw,86.2617
+rpe,setup_slack_ns,0.040409
 rpe,synth_cells,93624
-rpe,timed_endpoints,45608
-rpe,wire_length_um,581464
+rpe,timed_endpoints,45632
+rpe,wire_length_um,582569
