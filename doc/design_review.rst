@@ -195,9 +195,10 @@ after its first build (run pass2, tree stage), by a reviewer with no part in
 it, with the cases below: the nearest and the farthest channel, the SRAM pins
 of each shape, a gated against a free group, ``ring_clk`` against ``clk`` in
 shift mode, both corners, and changes of the floorplan. Each fault is listed
-with the figure that showed it. The run pass3 tree stage was built with the
-script fixes and is judged at its own tree stage only; run pass2 was routed
-with the scripts as first built.
+with the figure that showed it. Run pass2 was routed with the scripts as
+first built. The script fixes ran first at the tree stage of run pass3, and
+then through routing to sign-off in run pass4 (``make signoff`` from a clean
+checkout), whose routed figures are given where they bear on a finding.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +221,7 @@ with the scripts as first built.
        16 or more of a gate's flops gets a copy (R26). Open: a faster
        slowest branch, the centre channel fed straight from the root.
      - run pass2 after routing (section 4 of its record); run pass3 tree
-       stage
+       stage; run pass4 routed, latest pin 316.9 ps at SS
    * - R22
      - In shift mode the ring chain, matched at SS, leaves ``ring_clk`` 12 to
        16 ps early at FF, and hold from ``ring_clk`` to ``clk`` fails by up
@@ -229,7 +230,9 @@ with the scripts as first built.
      - high
      - The ring chain is matched at FF, where hold binds. The ECO stage's
        first session repairs hold in shift mode on extracted wires.
-     - run pass3 tree stage (FLW-976); run pass2 ECO shift session
+     - run pass3 tree stage (FLW-976); run pass2 ECO shift session; run
+       pass4 routed, ``ring_clk`` 4.9 ps before ``clk`` at FF, shift hold
+       +3.5 ps in sign-off
    * - R23
      - ``scan_in[3]`` is timed against ``clk`` but its chain opens on a
        ``ring_clk`` flop, so its shift-mode hold (-10.8 ps at FF before repair)
@@ -237,28 +240,30 @@ with the scripts as first built.
      - medium
      - The ECO's shift session repairs it. Open: time each scan input against
        the clock of its chain's first flop.
-     - run pass2 ECO shift session
+     - run pass2 and run pass4 ECO shift sessions
    * - R24
      - The SRAM lead loop changed 7 stages on every pass and never settled,
        because a BUFx2 stage (16 to 19 ps at SS) is wider than its 4 ps band.
        Leads ended at 12.0 to 30.4 ps at SS and 2.2 to 20.9 ps at FF.
      - medium
      - The band is six tenths of the measured stage delay.
-     - run pass3 tree stage (FLW-973, FLW-974)
+     - run pass3 tree stage (FLW-973, FLW-974); run pass4 tree stage,
+       settled in four passes, routed leads 6.5 to 29.2 ps at SS
    * - R25
      - The weight SRAMs' buffers stand in the centre channel but were fed from
        the capture channel's driver across a column, the nearest by distance,
        and had the smallest FF leads (4.4 and 2.2 ps).
      - medium
      - Each SRAM buffer is fed from the driver of the channel that holds it.
-     - run pass3 tree stage
+     - run pass3 tree stage; run pass4 routed, weight SRAM leads 19.1 and
+       15.9 ps at FF
    * - R26
      - A gate with only one channel of 24 or more flops was neither copied nor
        moved; the lane 1 gate's 21 flops across a column hold the latest pin.
      - medium
      - Every gate moves to the centre of its largest group; the copy
        threshold is 16 flops.
-     - run pass3 tree stage
+     - run pass3 tree stage; run pass4 routed
    * - R27
      - The branch balance never settled within its 5 ps band (final branch
        means 18.2 ps apart at SS), for the same reason as R24, and is done at
@@ -266,7 +271,8 @@ with the scripts as first built.
      - medium
      - The band is six tenths of the measured stage delay. Open: balance at
        both corners.
-     - run pass3 tree stage (FLW-979)
+     - run pass3 tree stage (FLW-979); run pass4 routed window 51.3 ps at
+       SS and 40.4 ps at FF
    * - R28
      - Branches moved unevenly from placement estimates to global-route
        parasitics (+3.0 to +21.6 ps at SS), so the balance lost about 19 ps.
@@ -279,13 +285,13 @@ with the scripts as first built.
      - low
      - The final report measures the tree after legalization. Open: place
        stages apart.
-     - run pass3 tree stage (FLW-977, FLW-978)
+     - run pass3 and run pass4 tree stages (FLW-977, FLW-978)
    * - R30
      - The reported flop window missed flops that the tree builder hung above
        its leaves (39.1 ps reported, 46.0 ps true).
      - low
      - The final report counts every register of ``clk``.
-     - run pass3 tree stage
+     - run pass3 and run pass4 tree stages
    * - R31
      - A gap of any width between columns became a channel, and a channel
        without loads stopped the script; two message numbers were shared.

@@ -21,9 +21,10 @@ The hand-off views are built by ``make handoff`` into ``build/handoff/``. The
 top level reads the LEF abstract and the Liberty models in ``handoff/``, which
 are the committed copies.
 
-The block is not signed off as of run ``pass2``. Every figure in this note that
-a later run will change is given once, in the table of section 9, with the run
-that produced it. Figures that rest on the typical-only SRAM models are marked
+The block is signed off at release 1.0 by run ``pass4``, which is ``make
+signoff`` from a clean checkout. Every figure in this note that a later run
+will change is given once, in the table of section 9, with the run that
+produced it. Figures that rest on the typical-only SRAM models are marked
 there as estimates.
 
 2. Pins and port budgets
@@ -36,8 +37,9 @@ Every signal pin sits on the die boundary, 24 nm wide and 192 nm long, on M4 on
 the west and east edges and on M5 on the north and south edges. Each bus runs in
 bit order from bit 0, south to north on the west and east edges and west to
 east on the north and south edges. The table below gives the pins by edge as
-they were placed in run ``pass1``, with the span of pin centres measured from
-the die's south-west corner.
+they were placed in runs ``pass1`` and ``pass4`` (the LEF abstracts of the two
+placements are equal), with the span of pin centres measured from the die's
+south-west corner.
 
 ======  =====  =====  ==========================================  ==================
 Edge    Layer  Pins   Ports, in order along the edge              Span (um)
@@ -200,7 +202,7 @@ Item               Value
 Chains             8, from ``scan_in[i]`` through a port buffer to ``scan_out[i]``
 Length             1,259 flops each, 10,072 in all
 Order              by location, along a strip of the core from west to east
-``ring_clk`` part  the ``ring_clk`` flops open one chain (chain 3 in run ``pass1``)
+``ring_clk`` part  the ``ring_clk`` flops open one chain (chain 3 in run ``pass4``)
 Lockup latch       one, after the ``ring_clk`` flops, clocked by ``ring_clk`` and
                    open while it is low, so every chain ends on a ``clk`` flop
 Shift              both clocks in phase at 100 MHz
@@ -216,11 +218,12 @@ Both must be held low in operation.
 8. Verification status
 ======================
 
-Run ``pass2`` took the placement of run ``pass1`` (``make signoff`` from a clean
-clone) through the current power grid, clock tree, routing and ECO stage, built
+Run ``pass4`` built the block from a clean checkout through synthesis,
+placement, scan stitching, the clock tree, routing and the ECO stage, built
 the hand-off views, ran the sign-off command in both modes at SS, TT and FF on
-the ECO's final database, and ran the project's own checks. The pins and the
-scan chains are those that run ``pass1`` placed and stitched. The sign-off command covers static timing with extracted
+the ECO's final database, and ran the project's own checks. The release run of
+the sign-off command then passed on the same database with the views
+committed. The sign-off command covers static timing with extracted
 parasitics, the clock tree and port-register skew, static IR drop and power at
 the workload, routing rules, the DRC deck, the GDS against the database, logic
 equivalence and gate simulation of the synthesized and the final netlist. The
@@ -249,40 +252,40 @@ figure that depends on them is an estimate: slack on paths through the SRAMs,
 the insertion delay and the window, which include the SRAM clock pins, power
 and IR drop.
 
-9. Figures of run pass2
+9. Figures of run pass4
 =======================
 
 The table below gives every figure of this note that a later run will change.
-Each comes from run ``pass2`` on the ECO stage's final database. The limits are
-those of the specification and of the sign-off command. A figure marked as an
-estimate rests, wholly or on some of its paths, on the typical-only SRAM
-models.
+Each comes from run ``pass4`` on the ECO stage's final database, from its
+sign-off run or its own checks. The limits are those of the specification and
+of the sign-off command. A figure marked as an estimate rests, wholly or on
+some of its paths, on the typical-only SRAM models.
 
 =======================================  ====================================================  ===============  ==========
 Figure                                   Value                                                 Limit            Basis
 =======================================  ====================================================  ===============  ==========
-Sign-off command                         every check passed on its merits; its failures were   every check      measured
-                                         stale rows of the open-item list (runs/pass2.rst)
+Sign-off command                         SIGNOFF PASS in the release run                       every check      measured
 Own checks                               9 of 9 pass                                           every check      measured
-Setup slack, ``func``                    +49.5 ps SS, +194.2 ps TT, +264.8 ps FF               at least 0       estimate
-Hold slack, both modes                   +9.7 ps SS, +10.2 ps TT, +4.2 ps FF                   at least 0       estimate
-Mean ``clk`` arrival at the registers    299.3 ps SS, 237.1 ps TT, 204.2 ps FF                 --               measured
-``clk`` insertion delay                  325.7 ps SS, 222.1 ps FF                              at most 350 ps   estimate
-``clk`` skew window, with SRAM pins      52.4 ps SS, 40.2 ps FF                                at most 80 ps    estimate
-SRAM clock pins ahead of the flop mean   2.0 to 26.0 ps SS                                     --               measured
-Port registers from the mean arrival     at most 26.4 ps                                       at most 50 ps    measured
-Mean ``ring_clk`` arrival                325.1 ps SS, 244.4 ps TT, 199.6 ps FF                 --               measured
-Clock-pin slew at TT                     at most 29.4 ps                                       at most 60 ps    measured
+Setup slack, ``func``                    +40.4 ps SS, +206.9 ps TT, +266.9 ps FF               at least 0       estimate
+Hold slack, ``func``                     +6.7 ps SS, +9.9 ps TT, +5.3 ps FF                    at least 0       estimate
+Removal slack, ``shift``                 +3.5 ps FF (``ring_rst_n`` synchronizer)              at least 0       measured
+Mean ``clk`` arrival at the registers    294.8 ps SS, 234.4 ps TT, 202.5 ps FF                 --               measured
+``clk`` insertion delay                  316.9 ps SS, 220.4 ps FF                              at most 350 ps   estimate
+``clk`` skew window, with SRAM pins      51.3 ps SS, 40.4 ps FF                                at most 80 ps    estimate
+SRAM clock pins ahead of the flop mean   6.5 to 29.2 ps SS, 5.5 to 22.5 ps FF                  --               measured
+Port registers from the mean arrival     at most 25.3 ps                                       at most 50 ps    measured
+Mean ``ring_clk`` arrival                322.1 ps SS, 242.0 ps TT, 197.6 ps FF                 --               measured
+Clock-pin slew at TT                     at most 27.3 ps                                       at most 60 ps    measured
 Supply pins                              15 ``VDD`` and 15 ``VSS`` M9 straps, 1.6 um wide,     --               measured
                                          21.6 um pitch
-Power at the workload                    86.2 mW (``func``, TT), 63.7 mW of it in the SRAMs    --               estimate
+Power at the workload                    86.3 mW (``func``, TT), 63.7 mW of it in the SRAMs    --               estimate
 SRAM power assumed by the IR analysis    Liberty power, about 2.82 mW an instance, plus 0.2    specification    estimate
                                          mW on each 256x128
 Static IR drop                           1.40% (9.8 mV), worst rail                            at most 2%       estimate
-Block shapes on reserved M7 tracks       0 of 323 M7 shapes                                    none             measured
+Block shapes on reserved M7 tracks       0 of 393 M7 shapes                                    none             measured
 Routing-rule and DRC markers             0 beyond the stock rules                              none             measured
 GDS against the database                 every pin on its net                                  every pin        measured
-Placed standard cells                    89,373, 11,926 um2                                    --               measured
+Placed standard cells                    89,357, 11,929 um2                                    --               measured
 Scan shift simulation                    8 chains of 1,259, pass                               pass             measured
 Hand-off views                           LEF and Liberty in ``handoff/`` equal the built ones  ``rebuilt``      measured
 =======================================  ====================================================  ===============  ==========

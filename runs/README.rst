@@ -37,6 +37,10 @@ Run         Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Ar
 ``pass2``   ECO and sign-off    +49.5     0         +4.2       --        0    SIGNOFF PASS; 11,926 um2; 53.65%
 ``pass3``   clock tree          +54.3     0         +9.1       --        --   insertion 353.9 ps (estimates)
 ``pass3``   global route        +25.3     0         +14.6      0         --   14.07% of routing resources
+``pass4``   clock tree          +29.6     0         +11.3      --        --   4,678 hold buffers; insertion 349.4 ps
+``pass4``   global route        --        0         +15.0      0         --   14.08% of routing resources
+``pass4``   detailed routing    +40.5     --        +1.8       0         0    582.5 mm, 895,836 vias
+``pass4``   ECO and sign-off    +40.4     0         +3.5       --        0    SIGNOFF PASS at release; 11,929 um2
 ==========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -49,7 +53,11 @@ uses placement parasitics and the flow's repair constraints, at both corners.
 Run ``pass2``'s global-route row is OpenSTA on global-route parasitics after
 the stage's repair, its routing row OpenSTA on extracted wires before the
 ECO, and its last row the sign-off command's. Run ``pass3`` stopped after
-global routing.
+global routing. Run ``pass4`` is ``make signoff`` from a clean clone of
+``aa50a94``: its global-route row is the stage's own repair on global-route
+parasitics (no setup miss at its 15 ps margin), its routing row OpenSTA on
+extracted wires in the ECO stage before its function-mode repair, and its last row the sign-off
+command's in the release run.
 
 The records are:
 
@@ -69,4 +77,8 @@ The records are:
 * ``pass2.rst``: the designed clock tree, repair at global route, routing,
   the rebuilt ECO stage, the hand-off views, sign-off (figures in
   ``signoff.csv``) and the own checks, and the tree stage of run ``pass3``
-  with the review's fixes.
+  with the review's fixes,
+* ``pass4.rst``: ``make signoff`` from a clean clone with the review's fixes,
+  the renewed views and the release run (summaries in
+  ``reports/signoff_pass4.txt``, ``reports/signoff_release.txt`` and
+  ``reports/own_checks_pass4.txt``).

@@ -9,18 +9,22 @@ result port, and an over-limit flag feeds the EIRP limiter. The block is flat
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros and about 93,600
 standard cells at two evaluator lanes.
 
-![Routed layout, run pass2](runs/layout_route_pass2_small.png)
+![Routed layout, run pass4](runs/layout_route_pass4_small.png)
 
-Run `pass2` (`runs/pass2.rst`) took run `pass1`'s placement through the new
-power grid, the designed clock distribution, global and detailed routing, the
-rebuilt ECO stage, the hand-off views, the full `signoff run` in both modes
-and the own checks. On its final database the command gives **SIGNOFF PASS**
-(29 checks passed, 5 not applicable; `runs/reports/signoff_pass2.txt`), and
-every own check passes. Run `pass2` is not `make signoff` from a clean
-checkout: synthesis and placement are run `pass1`'s (commit `83b4b45`), and
-that clean run with these scripts is still to be made, so the design is
-**not yet signed off**. The figures come from the scripts of commit `4cb131a`
-(clock tree of `1572173`); the sign-off run was made at commit `99febab`.
+**Release 1.0 is commit `747d6ce`, and it is signed off.** Run `pass4`
+(`runs/pass4.rst`) is `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `aa50a94`: synthesis, placement, scan stitching, the
+designed clock distribution, routing, the ECO stage, the hand-off views, the
+sign-off run and the own checks, in 2 h 43 min at twelve threads. Its sign-off
+run failed only `rebuilt`, since the committed Liberty views were still run
+`pass2`'s. The views were renewed from run `pass4` (`9b55530`) and its record
+committed (`747d6ce`). `signoff run signoff/rpe.toml --release` from a clean
+checkout of `747d6ce`, on run `pass4`'s build, then gave **SIGNOFF PASS**
+(`runs/reports/signoff_release.txt`), and every own check passes
+(`runs/reports/own_checks_pass4.txt`). The design files of `747d6ce` are
+those of `aa50a94`. Only the Liberty views, a picture target and records
+differ. Every figure below comes from run `pass4` unless its row names another
+run.
 
 ## RTL freeze
 
@@ -38,44 +42,45 @@ synthesized netlist and a 1.6:1 aspect give is fixed with it:
 
 ## Targets and results
 
-Figures name their run; the runs are recorded in `runs/`. Run `pass2`'s
-sign-off figures are those of the `signoff run` on its ECO's final database,
-and `runs/signoff.csv` holds them.
+Figures name their run; the runs are recorded in `runs/`. The sign-off
+figures are those of the release run on run `pass4`'s final database, and
+`runs/signoff.csv` holds them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed (ideal clock) | 1.0 GHz | WNS +69.8 ps, TNS 0 | `pass1` |
-| Setup and hold after the clock tree (placement parasitics, both corners) | no negative slack | setup +54.6 ps, hold +13.5 ps; 4,576 hold buffers | `pass2` |
-| Global routing, with repair | no overflow, slack met | 0 overflow, 14.04%; setup +16.2 ps, hold +15.0 ps on global-route parasitics | `pass2` |
-| Detailed routing | no marker | 0 markers after 7 iterations; 581.5 mm, 896,035 vias | `pass2` |
-| Routed timing before the ECO (OpenSTA, extracted) | no negative slack | `func` setup +49.7 ps, hold +2.4 ps; `shift` hold -59.7 ps | `pass2` |
-| Setup slack, sign-off, all modes and corners | at least 0 | +49.5 ps (`func`, SS) | `pass2` |
-| Hold slack, sign-off, all modes and corners | at least 0 | +4.2 ps (FF, both modes) | `pass2` |
-| Port registers near the mean clock arrival | within 50 ps | 26.4 ps | `pass2` |
-| Clock-pin slew at TT | at most 60 ps | 29.4 ps | `pass2` |
-| Clock insertion delay (own table, routed) | at most 350 ps | 325.7 ps SS, 222.1 ps FF | `pass2` |
-| Skew window, flops and SRAM pins (own table, routed) | at most 80 ps | 52.4 ps SS, 40.2 ps FF; SRAM leads 2.0 to 26.0 ps at SS | `pass2` |
-| `ring_clk` against `clk` (flop means) | within 15 ps at FF | 199.6 against 204.2 ps at FF (325.1 against 299.3 ps at SS) | `pass2` |
-| Static IR drop | at most 2% per rail | 1.40% (9.8 mV) at 86.2 mW | `pass2` |
-| Routing rules (sign-off `routing`) | no marker | pass | `pass2` |
-| DRC deck beyond the stock rules | no marker | 0 (139 of 693 windows; 57,947 stock markers not judged) | `pass2` |
-| LVS | every pin on its net | pass | `pass2` |
-| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 | `pass2` |
-| Power at the workload | figure | 86.2 mW (63.7 mW in the SRAMs, an estimate) | `pass2` |
-| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 323 M7 shapes | `pass2` |
-| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (1,080 over 131,072) | `pass2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`; 30 checks passed, 4 not applicable (nothing to judge) | `pass4` |
+| Core clock at SS, placed (ideal clock) | 1.0 GHz | WNS +68.9 ps, TNS 0 | `pass4` |
+| Setup and hold after the clock tree (placement parasitics, both corners) | no negative slack | setup +29.6 ps, hold +11.3 ps; 4,678 hold buffers | `pass4` |
+| Global routing, with repair | no overflow, slack met | 0 overflow, 14.08%; no setup miss at the 15 ps margin, hold +15.0 ps on global-route parasitics | `pass4` |
+| Detailed routing | no marker | 0 markers after 7 iterations; 582.5 mm, 895,836 vias | `pass4` |
+| Routed timing before the ECO (OpenSTA, extracted) | no negative slack | `func` setup +40.5 ps, hold +1.8 ps; `shift` hold -61.2 ps | `pass4` |
+| Setup slack, sign-off, all modes and corners | at least 0 | +40.4 ps (`func`, SS) | `pass4` |
+| Hold slack, sign-off, all modes and corners | at least 0 | +5.3 ps (FF); removal +3.5 ps (`shift`, FF) | `pass4` |
+| Port registers near the mean clock arrival | within 50 ps | 25.3 ps | `pass4` |
+| Clock-pin slew at TT | at most 60 ps | 27.3 ps | `pass4` |
+| Clock insertion delay (own table, routed) | at most 350 ps | 316.9 ps SS, 220.4 ps FF | `pass4` |
+| Skew window, flops and SRAM pins (own table, routed) | at most 80 ps | 51.3 ps SS, 40.4 ps FF; SRAM leads 6.5 to 29.2 ps at SS | `pass4` |
+| `ring_clk` against `clk` (flop means) | within 15 ps at FF | 197.6 against 202.5 ps at FF (322.0 against 294.8 ps at SS) | `pass4` |
+| Static IR drop | at most 2% per rail | 1.40% (9.8 mV) at 86.3 mW | `pass4` |
+| Routing rules (sign-off `routing`) | no marker | pass | `pass4` |
+| DRC deck beyond the stock rules | no marker | 0 (139 of 693 windows; 57,743 stock markers not judged) | `pass4` |
+| LVS | every pin on its net | pass | `pass4` |
+| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 | `pass4` |
+| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate) | `pass4` |
+| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 393 M7 shapes | `pass4` |
+| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (1,080 over 131,072) | `pass4` |
 | Evaluator lanes | 2 to 8 | 2 | `trial`, `lanes2` |
-| Cells, planned about 93,600 at two lanes, the smallest count, because the arithmetic came out larger than the first estimate (run `trial`) | 2, 4 or 8 lanes, nearest the first estimate of 50,000 cells (sign-off limit 150,000) | 93,624 at synthesis, 89,373 placed standard cells in the final database | `pass2` |
-| Utilization and aspect | 52%, 1.6:1 | 52.00% at synthesis, 53.65% routed; 1.6000 | `pass2` |
-| Scan chains | 8 of equal length, shift simulated | 8 of 1,259 flops, one lockup latch; shift passes on the final netlist | `pass2` |
-| Hold buffers | under 10% of cell area | 2.99% | `pass2` |
-| SLVT share | at most 25% of cells | 16.15% of cells | `pass2` |
-| Bench on RTL | every run passes | 16 of 16 items | `pass2` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | `pass2` |
-| Mutants | 85% of 30, 70% of 20 in control | 100% of the draw, 95% of the control draw | `pass2` |
-| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items | `pass2` |
-| Equivalence, RTL match, structure, crossings | pass | pass | `pass2` |
-| Four-state simulation | no control output unknown after reset | pass; self-test catches both damaged copies | `pass2` |
+| Cells, planned about 93,600 at two lanes, the smallest count, because the arithmetic came out larger than the first estimate (run `trial`) | 2, 4 or 8 lanes, nearest the first estimate of 50,000 cells (sign-off limit 150,000) | 93,624 at synthesis, 89,357 placed standard cells in the final database | `pass4` |
+| Utilization and aspect | 52%, 1.6:1 | 52.00% at synthesis, 53.66% routed; 1.6000 | `pass4` |
+| Scan chains | 8 of equal length, shift simulated | 8 of 1,259 flops, one lockup latch; shift passes on the final netlist | `pass4` |
+| Hold buffers | under 10% of cell area | 2.97% | `pass4` |
+| SLVT share | at most 25% of cells | 16.17% of cells | `pass4` |
+| Bench on RTL | every run passes | 16 of 16 items | `pass4` |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | `pass4` |
+| Mutants | 85% of 30, 70% of 20 in control | 100% of the draw, 95% of the control draw | `pass4` |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items | `pass4` |
+| Equivalence, RTL match, structure, crossings | pass | pass | `pass4` |
+| Four-state simulation | no control output unknown after reset | pass; self-test catches both damaged copies | `pass4` |
 
 ## Closed and open
 
@@ -89,29 +94,32 @@ Closed:
 * the clock distribution of the specification's clocking section: root at
   the pin, spine, channel drivers, island drivers and clock-gate copies,
   leaf trees, measured balance stages, SRAM leads and `ring_clk` matched at
-  FF; reviewed (`doc/design_review.rst`, R21 to R32);
+  FF, with the review's fixes (`doc/design_review.rst`, R21 to R32);
 * timing repair after the tree and after global routing at both corners;
 * the ECO stage, which extracts in a session of its own and routes only the
   changed nets;
 * hand-off views (`make handoff`): GDS, netlist, LEF abstract, Liberty at SS
-  and FF, SPEF and SDC; the LEF and Liberty in `handoff/` from run `pass2`;
-  the clock-arrival table `runs/clock_arrival_pass2.rpt`;
-* on run `pass2`, `SIGNOFF PASS` and every own check.
+  and FF, SPEF and SDC; the LEF and Liberty in `handoff/` from run `pass4`;
+  the clock-arrival table `runs/clock_arrival_pass4.rpt`;
+* `make signoff` from a clean checkout (run `pass4`) and release 1.0, with
+  SIGNOFF PASS and every own check.
 
 Open:
 
-* `make signoff` from a clean checkout with these scripts, which has not run,
-  and with it the hand-off release;
 * review findings still open: R21 (a faster slowest branch), R23 (scan inputs
   timed against the clock of their chain's first flop), R27 and R28 (branch
   balance at both corners and on global-route parasitics), R29 (stage
-  placement); the fixes of R24 to R27 and R30 to R31 ran at the tree stage of
-  run `pass3` only (insertion 353.9 ps at SS on placement estimates);
-* CI runs the tests and the flow through placement side by side; it has not
-  run yet with that change, and global placement alone took 36 minutes in
-  run `pass1`, above the 20-minute aim;
+  placement);
+* CI runs the tests and the flow through placement side by side in about
+  64 minutes (the last CI run took 3,837 s), above the 20-minute aim;
+  global placement alone takes 19 minutes at twelve threads, most of it in
+  28 routability loops whose congestion estimate the global router does not
+  share (`runs/pass4.rst`, section 5);
 * one mutant of the control draw survives (a lane clock-gate enable, which
-  changes only power; `runs/bench_mutants.rst`).
+  changes only power; `runs/bench_mutants.rst`);
+* the limits of what was run: no antenna rules in the kit, no device-level
+  LVS, SRAM views that are typical only, the DRC deck on a sample of windows
+  (`doc/integration.rst`, section 8).
 
 ## Use
 
@@ -132,15 +140,19 @@ scan chains stitched, checks the floorplan and scan targets, and runs
     make signoff
 
 rebuilds the design from a clean checkout to GDS, with the ECO stage on the
-routed database, then runs `signoff run signoff/rpe.toml` (both modes, every
-check) and the own checks of `tests/own/run.sh`: scan shift through every
+routed database, then builds the hand-off views, runs `signoff run
+signoff/rpe.toml` (both modes, every check) and the own checks of `tests/own/run.sh`: scan shift through every
 chain, the four-state simulation, the clock-arrival table at SS and FF, the
 hold-buffer and SLVT shares, utilization, the M7 reservation and the floorplan
-check. It takes several hours (run `pass1`: 2 h 49 min to the routed GDS; run
-`pass2`: 80 minutes of detailed routing, 55 minutes of ECO stage, 10 minutes
-of views and 43 minutes of sign-off, at twelve threads).
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make handoff` builds the hand-off views into `build/handoff/`, and
-`make clock-table CLOCK_RUN=NAME` writes the clock-arrival table. Other targets are `make bench`,
+check. It takes about three hours (run `pass4`: 2 h 43 min at twelve threads, of
+which 50 minutes are detailed routing and 22 minutes the sign-off run). The `rebuilt`
+check compares the committed LEF and Liberty with the views just built, so a
+run that changes the layout fails it until `make handoff-update` renews them.
+After `make signoff`, `signoff run signoff/rpe.toml --release` applies the
+release bars. `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. `make handoff` builds the hand-off views into `build/handoff/`, and
+`make clock-table CLOCK_RUN=NAME` writes the clock-arrival table and `make
+clock-picture CLOCK_RUN=NAME` the clock-tree picture. Other targets are `make bench`,
 `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make check-floorplan`,
 `make early` and `make picture`. `build/` holds every result and may be a link
 to a cache folder.
