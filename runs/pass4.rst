@@ -146,12 +146,18 @@ while its estimate fell only from 1.171 to 1.088, and then gave up:
     [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
 
 Global routing of the same placement found no overflow at 14.08% of the
-resources. The placer's estimate is not the router's: the platform's layer
-adjustment of 0.25 is set only for the router, and the estimate's 1,135
-overflowed tiles could not be located, since the GUI's layout pictures do not
-render offscreen here. Most of the loops are therefore spent on congestion
-that the router does not see. No setting was changed, since this run is the
-release's.
+resources. The placer's estimate is RUDY, a wire density over each net's
+bounding box, and not the router's. The RUDY heat map of the placed database
+(``gui::dump_heatmap RUDY`` on ``3_3_place_gp.odb``) has 463 of 205,134 tiles
+over 100%, up to 248%, and they lie along the SRAM pin columns: 192 at the
+west edge of the excitation SRAMs (x 160 to 180 um, y 80 to 160 um) and 224
+between the capture and weight SRAMs (x 40 to 100 um, y 80 to 160 um). The
+pins of a fixed macro cannot be spread by inflating cells, so the loops cannot
+reach their target, while the router takes these nets over the SRAMs on M5 to
+M7. No setting was changed, since this run is the release's. A lower
+routability target, a check of congestion by the router
+(``-routability_use_grt``) or no routability mode would shorten global
+placement, and each must be judged by a new placement and routing.
 
 6. Release run
 ==============
