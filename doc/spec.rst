@@ -531,8 +531,8 @@ drop must stay within 2% per rail with the SRAMs at 3.0 mW (256x128), 2.0 mW
 to each 256x128 on top of the Liberty power of the kit's views, so that each
 instance carries at least its figure. The table below gives the power of each
 type in the IR analysis, read from the command's instance power list (run
-grid2, and equal in runs pass2 and pass4). Every SRAM clock is free, so no instance
-falls below its figure.
+grid2, and equal in runs pass2 and pass4). Every SRAM clock is free, so no
+instance falls below its figure.
 
 ================  =====  =====================  ==============
 SRAM              Count  IR power, each (mW)    Specified (mW)
