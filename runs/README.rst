@@ -13,35 +13,36 @@ with 5% OCV, 10% derate on the SRAMs and 30 ps of setup uncertainty. A dash
 means that the stage did not produce the figure. Each run has a record in this
 folder.
 
-==========  ==================  ========  ========  =========  ========  ===  ==================================
-Run         Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area
-==========  ==================  ========  ========  =========  ========  ===  ==================================
-``trial``   synthesis           --        --        --         --        --   103,372 cells, 33,867 um2
-``lanes2``  detailed placement  +64.1     0         --         --        --   93,269 cells, 11,085 um2; 52.02%
-``early``   early sign-off      --        --        --         --        --   5 of 5 checks passed on ``base``
-``base``    detailed placement  +99.5     0         --         --        --   93,624 cells, 11,143 um2; 52.00%
-``bench``   bench and mutants   --        --        --         --        --   16 of 16 bench items; 26 of 30
-``stitch``  logic checks        --        --        --         --        --   8 chains of 1259; crossings 7 of 7
-``base``    clock tree          +2.8      0         +9.0       --        --   10,230 hold buffers
-``base``    global route        --        --        --         0         --   14.7% of routing resources
-``base``    detailed routing    -96.7     -3,086    -43.3      0         12   94,690 cells, 12,318 um2; 53.84%
-``pass1``   detailed placement  +69.8     0         --         --        --   93,624 cells at synthesis; 52.00%
-``pass1``   clock tree          +1.3      0         +12.2      --        --   9,587 hold buffers
-``pass1``   global route        --        --        --         0         --   14.5% of routing resources
-``pass1``   detailed routing    -16.3     --        -13.0      0         0    598.2 mm, 927,836 vias
-``pass1``   ECO and sign-off    -44.8     -1,611    -4.6       --        *    94,612 cells, 12,328 um2; 53.85%
-``grid2``   power and IR        --        --        --         --        --   IR 1.39% VDD, 1.40% VSS on pass1
-``pass2``   clock tree          +54.6     0         +13.5      --        --   4,576 hold buffers
-``pass2``   global route        +16.2     0         +15.0      0         --   14.04% of routing resources
-``pass2``   detailed routing    +49.7     --        +2.4       0         0    581.5 mm, 896,035 vias
-``pass2``   ECO and sign-off    +49.5     0         +4.2       --        0    SIGNOFF PASS; 11,926 um2; 53.65%
-``pass3``   clock tree          +54.3     0         +9.1       --        --   insertion 353.9 ps (estimates)
-``pass3``   global route        +25.3     0         +14.6      0         --   14.07% of routing resources
-``pass4``   clock tree          +29.6     0         +11.3      --        --   4,678 hold buffers; insertion 349.4 ps
-``pass4``   global route        --        0         +15.0      0         --   14.08% of routing resources
-``pass4``   detailed routing    +40.5     --        +1.8       0         0    582.5 mm, 895,836 vias
-``pass4``   ECO and sign-off    +40.4     0         +3.5       --        0    SIGNOFF PASS at release; 11,929 um2
-==========  ==================  ========  ========  =========  ========  ===  ==================================
+===========  ==================  ========  ========  =========  ========  ===  ==================================
+Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area
+===========  ==================  ========  ========  =========  ========  ===  ==================================
+``trial``    synthesis           --        --        --         --        --   103,372 cells, 33,867 um2
+``lanes2``   detailed placement  +64.1     0         --         --        --   93,269 cells, 11,085 um2; 52.02%
+``early``    early sign-off      --        --        --         --        --   5 of 5 checks passed on ``base``
+``base``     detailed placement  +99.5     0         --         --        --   93,624 cells, 11,143 um2; 52.00%
+``bench``    bench and mutants   --        --        --         --        --   16 of 16 bench items; 26 of 30
+``stitch``   logic checks        --        --        --         --        --   8 chains of 1259; crossings 7 of 7
+``base``     clock tree          +2.8      0         +9.0       --        --   10,230 hold buffers
+``base``     global route        --        --        --         0         --   14.7% of routing resources
+``base``     detailed routing    -96.7     -3,086    -43.3      0         12   94,690 cells, 12,318 um2; 53.84%
+``pass1``    detailed placement  +69.8     0         --         --        --   93,624 cells at synthesis; 52.00%
+``pass1``    clock tree          +1.3      0         +12.2      --        --   9,587 hold buffers
+``pass1``    global route        --        --        --         0         --   14.5% of routing resources
+``pass1``    detailed routing    -16.3     --        -13.0      0         0    598.2 mm, 927,836 vias
+``pass1``    ECO and sign-off    -44.8     -1,611    -4.6       --        *    94,612 cells, 12,328 um2; 53.85%
+``grid2``    power and IR        --        --        --         --        --   IR 1.39% VDD, 1.40% VSS on pass1
+``pass2``    clock tree          +54.6     0         +13.5      --        --   4,576 hold buffers
+``pass2``    global route        +16.2     0         +15.0      0         --   14.04% of routing resources
+``pass2``    detailed routing    +49.7     --        +2.4       0         0    581.5 mm, 896,035 vias
+``pass2``    ECO and sign-off    +49.5     0         +4.2       --        0    SIGNOFF PASS; 11,926 um2; 53.65%
+``pass3``    clock tree          +54.3     0         +9.1       --        --   insertion 353.9 ps (estimates)
+``pass3``    global route        +25.3     0         +14.6      0         --   14.07% of routing resources
+``pass4``    clock tree          +29.6     0         +11.3      --        --   4,678 hold buffers; insertion 349.4 ps
+``pass4``    global route        --        0         +15.0      0         --   14.08% of routing resources
+``pass4``    detailed routing    +40.5     --        +1.8       0         0    582.5 mm, 895,836 vias
+``pass4``    ECO and sign-off    +40.4     0         +3.5       --        0    SIGNOFF PASS at release; 11,929 um2
+``gplfast``  global route        --        0         +15.0      0         --   14.05%; placement without routability mode
+===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
 ``base`` rows are this checkout's run, placed at 81.7 ps of setup slack.
@@ -82,3 +83,5 @@ The records are:
   the renewed views and the release run (summaries in
   ``reports/signoff_pass4.txt``, ``reports/signoff_release.txt`` and
   ``reports/own_checks_pass4.txt``).
+* ``placement_gplfast.rst`` (trial ``gplfast``): ``pass4``'s floorplan placed
+  without the routability mode, to global routing.
