@@ -154,10 +154,10 @@ west edge of the excitation SRAMs (x 160 to 180 um, y 80 to 160 um) and 224
 between the capture and weight SRAMs (x 40 to 100 um, y 80 to 160 um). The
 pins of a fixed macro cannot be spread by inflating cells, so the loops cannot
 reach their target, while the router takes these nets over the SRAMs on M5 to
-M7. No setting was changed, since this run is the release's. A lower
-routability target, a check of congestion by the router
-(``-routability_use_grt``) or no routability mode would shorten global
-placement, and each must be judged by a new placement and routing.
+M7. No setting was changed, since this run is the release's. Trial
+``gplfast`` (``placement_gplfast.rst``) placed the same floorplan without the
+routability mode, in half the CPU time and with no overflow at global
+routing.
 
 6. Release run
 ==============

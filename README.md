@@ -112,10 +112,10 @@ Open:
   placement);
 * CI runs the tests and the flow through placement side by side in about
   64 minutes (the last CI run took 3,837 s), above the 20-minute aim;
-  global placement alone takes 19 minutes at twelve threads, most of it in
-  28 routability loops whose congestion estimate the global router does not
-  share (`runs/pass4.rst`, section 5). Trial `gplfast` placed without them in
-  half the CPU time, still with no overflow at global routing
+  global placement alone takes 19 minutes at twelve threads, about half of
+  its CPU time in 28 routability loops whose congestion estimate the global
+  router does not share (`runs/pass4.rst`, section 5). Trial `gplfast` placed
+  without them in half the CPU time, still with no overflow at global routing
   (`runs/placement_gplfast.rst`), but has not been routed and signed off;
 * one mutant of the control draw survives (a lane clock-gate enable, which
   changes only power; `runs/bench_mutants.rst`);
