@@ -223,7 +223,8 @@ placement, scan stitching, the clock tree, routing and the ECO stage, built
 the hand-off views, ran the sign-off command in both modes at SS, TT and FF on
 the ECO's final database, and ran the project's own checks. The release run of
 the sign-off command then passed on the same database with the views
-committed. The sign-off command covers static timing with extracted
+committed, and run ``pass5``, ``make signoff`` from a clean checkout of the
+release commit, repeated run ``pass4`` exactly and passed. The sign-off command covers static timing with extracted
 parasitics, the clock tree and port-register skew, static IR drop and power at
 the workload, routing rules, the DRC deck, the GDS against the database, logic
 equivalence and gate simulation of the synthesized and the final netlist. The

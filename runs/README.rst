@@ -41,6 +41,7 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``pass4``    global route        --        0         +15.0      0         --   14.08% of routing resources
 ``pass4``    detailed routing    +40.5     --        +1.8       0         0    582.5 mm, 895,836 vias
 ``pass4``    ECO and sign-off    +40.4     0         +3.5       --        0    SIGNOFF PASS at release; 11,929 um2
+``pass5``    make signoff        +40.4     0         +3.5       --        0    SIGNOFF PASS at 747d6ce; repeats pass4
 ``gplfast``  global route        --        0         +15.0      0         --   14.05%; placement without routability mode
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
@@ -82,6 +83,8 @@ The records are:
 * ``pass4.rst``: ``make signoff`` from a clean clone with the review's fixes,
   the renewed views and the release run (summaries in
   ``reports/signoff_pass4.txt``, ``reports/signoff_release.txt`` and
-  ``reports/own_checks_pass4.txt``).
+  ``reports/own_checks_pass4.txt``), and run ``pass5``, ``make signoff``
+  from a clean checkout of the release commit (section 7; summaries in
+  ``reports/signoff_pass5.txt`` and ``reports/own_checks_pass5.txt``).
 * ``placement_gplfast.rst`` (trial ``gplfast``): ``pass4``'s floorplan placed
   without the routability mode, to global routing.

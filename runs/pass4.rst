@@ -183,3 +183,28 @@ Every check passed (``reports/signoff_release.txt``):
 
 Its figures equal those of the ``make signoff`` run, since the database is
 the same.
+
+7. Run pass5: ``make signoff`` at the release commit
+====================================================
+
+Run ``pass5`` is ``make signoff NUM_CORES=12`` from a clean clone of
+``747d6ce`` beside the locked limits, with an empty ``build/``, so that one
+``make signoff`` from a clean checkout gives the verdict with the renewed
+views in place. Every stage repeated run ``pass4``: the ECO stage printed the
+same lines (round 2: setup 40.4 ps, hold 5.3 ps), and the LEF and both
+Liberty files that it built are byte for byte those of run ``pass4``. Its
+sign-off run (``reports/signoff_pass5.txt``) compared the record with
+``runs/signoff.csv`` instead of writing it:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  slack        45 of 45 items passed, 284 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rpe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal the release run's, and every own check passed with run
+``pass4``'s figures (``reports/own_checks_pass5.txt``). The run took 2 h 28 min
+at twelve threads.
+

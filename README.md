@@ -23,8 +23,11 @@ checkout of `747d6ce`, on run `pass4`'s build, then gave **SIGNOFF PASS**
 (`runs/reports/signoff_release.txt`), and every own check passes
 (`runs/reports/own_checks_pass4.txt`). The design files of `747d6ce` are
 those of `aa50a94`. Only the Liberty views, a picture target and records
-differ. Every figure below comes from run `pass4` unless its row names another
-run.
+differ. Run `pass5`, `make signoff` from a clean checkout of `747d6ce`,
+repeated run `pass4` exactly (the same views, byte for byte) and gave
+**SIGNOFF PASS** with every own check passing
+(`runs/reports/signoff_pass5.txt`). Every figure below comes from run `pass4`
+unless its row names another run.
 
 ## RTL freeze
 
@@ -48,7 +51,7 @@ figures are those of the release run on run `pass4`'s final database, and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`; 30 checks passed, 4 not applicable (nothing to judge) | `pass4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`; 30 checks passed, 4 not applicable (nothing to judge); `make signoff` at `747d6ce` passes too | `pass4`, `pass5` |
 | Core clock at SS, placed (ideal clock) | 1.0 GHz | WNS +68.9 ps, TNS 0 | `pass4` |
 | Setup and hold after the clock tree (placement parasitics, both corners) | no negative slack | setup +29.6 ps, hold +11.3 ps; 4,678 hold buffers | `pass4` |
 | Global routing, with repair | no overflow, slack met | 0 overflow, 14.08%; no setup miss at the 15 ps margin, hold +15.0 ps on global-route parasitics | `pass4` |
@@ -101,8 +104,8 @@ Closed:
 * hand-off views (`make handoff`): GDS, netlist, LEF abstract, Liberty at SS
   and FF, SPEF and SDC; the LEF and Liberty in `handoff/` from run `pass4`;
   the clock-arrival table `runs/clock_arrival_pass4.rpt`;
-* `make signoff` from a clean checkout (run `pass4`) and release 1.0, with
-  SIGNOFF PASS and every own check.
+* `make signoff` from a clean checkout (runs `pass4` and `pass5`) and
+  release 1.0, with SIGNOFF PASS and every own check.
 
 Open:
 
