@@ -174,6 +174,28 @@ clock-table:
 	  cat $(CLOCK_BUILD)/slow.rpt; echo; cat $(CLOCK_BUILD)/fast.rpt; } > runs/clock_arrival_$(CLOCK_RUN).rpt
 
 # ---------------------------------------------------------------------------
+# Release 1.1: the ECO's sources, a patched copy of the RTL and bench
+# ---------------------------------------------------------------------------
+
+ECO_SRC     := build/eco11/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG  := signoff/rpe_eco.toml
+
+.PHONY: eco-source eco-bench eco-verify
+
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco_bench
+
+eco-verify: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/eco_verify
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 

@@ -39,48 +39,48 @@ at which ``ring_rst_n`` is high after a reset.
 
 The table below lists every port of ``rpe``.
 
-====================  =====  =====  ==========  ======================================================
-Port                  Dir    Bits   Clock       Function
-====================  =====  =====  ==========  ======================================================
-``clk``               in     1      --          core clock, 1.0 GHz
-``rst_n``             in     1      --          core reset, low active
-``ring_clk``          in     1      --          ring clock, 100 MHz
-``ring_rst_n``        in     1      --          ring reset, low active
-``scan_mode``         in     1      --          test mode, low in operation
-``scan_en``           in     1      --          scan shift enable, low in operation
-``scan_in``           in     8      --          scan chain inputs
-``scan_out``          out    8      --          scan chain outputs
-``orx0_valid``        in     1      ``clk``     path 0 sample valid
-``orx0_chain``        in     6      ``clk``     path 0 observed chain
-``orx0_fb``           in     32     ``clk``     path 0 feedback sample, I in [31:16]
-``orx0_ref``          in     32     ``clk``     path 0 transmit reference sample
-``orx1_valid``        in     1      ``clk``     path 1 sample valid
-``orx1_chain``        in     6      ``clk``     path 1 observed chain
-``orx1_fb``           in     32     ``clk``     path 1 feedback sample
-``orx1_ref``          in     32     ``clk``     path 1 transmit reference sample
-``dpd_req``           in     1      ``clk``     DPD engine requests the shared SRAMs
-``dpd_gnt``           out    1      ``clk``     shared SRAMs granted
-``dpd_valid``         in     1      ``clk``     DPD access request
-``dpd_we``            in     1      ``clk``     DPD access is a write
-``dpd_addr``          in     12     ``clk``     DPD word address
-``dpd_wdata``         in     64     ``clk``     DPD write data
-``dpd_rvalid``        out    1      ``clk``     DPD read data valid
-``dpd_rdata``         out    64     ``clk``     DPD read data
-``wt_valid``          in     1      ``clk``     table write valid
-``wt_ready``          out    1      ``clk``     table write ready
-``wt_addr``           in     13     ``clk``     table address
-``wt_data``           in     64     ``clk``     table data
-``res_valid``         out    1      ``clk``     result beat valid
-``res_ready``         in     1      ``clk``     result beat ready
-``res_last``          out    1      ``clk``     second beat of a record
-``res_data``          out    64     ``clk``     result beat
-``over_limit``        out    1      ``clk``     radiated power over the threshold
-``slot_start``        in     1      ``clk``     one-cycle slot strobe
-``ring_in_valid``     in     1      ``ring_clk`` ring input word valid
-``ring_in_data``      in     16     ``ring_clk`` ring input word
-``ring_out_valid``    out    1      ``ring_clk`` ring output word valid
-``ring_out_data``     out    16     ``ring_clk`` ring output word
-====================  =====  =====  ==========  ======================================================
+====================  =====  =====  ============  ======================================================
+Port                  Dir    Bits   Clock          Function
+====================  =====  =====  ============  ======================================================
+``clk``               in     1      --             core clock, 1.0 GHz
+``rst_n``             in     1      --             core reset, low active
+``ring_clk``          in     1      --             ring clock, 100 MHz
+``ring_rst_n``        in     1      --             ring reset, low active
+``scan_mode``         in     1      --             test mode, low in operation
+``scan_en``           in     1      --             scan shift enable, low in operation
+``scan_in``           in     8      --             scan chain inputs
+``scan_out``          out    8      --             scan chain outputs
+``orx0_valid``        in     1      ``clk``        path 0 sample valid
+``orx0_chain``        in     6      ``clk``        path 0 observed chain
+``orx0_fb``           in     32     ``clk``        path 0 feedback sample, I in [31:16]
+``orx0_ref``          in     32     ``clk``        path 0 transmit reference sample
+``orx1_valid``        in     1      ``clk``        path 1 sample valid
+``orx1_chain``        in     6      ``clk``        path 1 observed chain
+``orx1_fb``           in     32     ``clk``        path 1 feedback sample
+``orx1_ref``          in     32     ``clk``        path 1 transmit reference sample
+``dpd_req``           in     1      ``clk``        DPD engine requests the shared SRAMs
+``dpd_gnt``           out    1      ``clk``        shared SRAMs granted
+``dpd_valid``         in     1      ``clk``        DPD access request
+``dpd_we``            in     1      ``clk``        DPD access is a write
+``dpd_addr``          in     12     ``clk``        DPD word address
+``dpd_wdata``         in     64     ``clk``        DPD write data
+``dpd_rvalid``        out    1      ``clk``        DPD read data valid
+``dpd_rdata``         out    64     ``clk``        DPD read data
+``wt_valid``          in     1      ``clk``        table write valid
+``wt_ready``          out    1      ``clk``        table write ready
+``wt_addr``           in     13     ``clk``        table address
+``wt_data``           in     64     ``clk``        table data
+``res_valid``         out    1      ``clk``        result beat valid
+``res_ready``         in     1      ``clk``        result beat ready
+``res_last``          out    1      ``clk``        second beat of a record
+``res_data``          out    64     ``clk``        result beat
+``over_limit``        out    1      ``clk``        radiated power over the threshold
+``slot_start``        in     1      ``clk``        one-cycle slot strobe
+``ring_in_valid``     in     1      ``ring_clk``   ring input word valid
+``ring_in_data``      in     16     ``ring_clk``   ring input word
+``ring_out_valid``    out    1      ``ring_clk``   ring output word valid
+``ring_out_data``     out    16     ``ring_clk``   ring output word
+====================  =====  =====  ============  ======================================================
 
 2.2 Port timing
 ---------------
@@ -88,15 +88,15 @@ Port                  Dir    Bits   Clock       Function
 Input and output delays are budgets measured from the mean clock arrival at the
 registers. The table below gives them by edge.
 
-======  ==============================  ===========  =========================
-Edge    Ports                           Clock        Input and output delay
-======  ==============================  ===========  =========================
-west    ``orx0_*``, ``orx1_*``          ``clk``      400 ps
-north   ``dpd_*``                       ``clk``      500 ps
-east    ``wt_*``, ``res_*``,            ``clk``      450 ps
+======  ==================================  ============  =========================
+Edge    Ports                               Clock         Input and output delay
+======  ==================================  ============  =========================
+west    ``orx0_*``, ``orx1_*``              ``clk``       400 ps
+north   ``dpd_*``                           ``clk``       500 ps
+east    ``wt_*``, ``res_*``,                ``clk``       450 ps
         ``over_limit``, ``slot_start``
-south   ``ring_*``                      ``ring_clk`` 4 ns
-======  ==============================  ===========  =========================
+south   ``ring_*``                          ``ring_clk``  4 ns
+======  ==================================  ============  =========================
 
 Each input is driven by a ``BUFx4_ASAP7_75t_L`` buffer, and each output drives
 5 fF. ``res_ready`` is the one input that is not registered first. Its only
@@ -368,11 +368,46 @@ Address  Name                  Access  Reset         Fields
 0x0008   ``SKIPPED``           RC      0x00000000    [15:0] slots whose capture to correct phases
                                                      were skipped
 0x0009   ``TIMEOUTS``          RC      0x00000000    [15:0] path 0 capture timeouts; [31:16] path 1
+0x000A   ``OVER_COUNT``        R       0x00000000    [8:0] records of the last completed grid pass
+                                                     with flag bit 0 set, 0 to 256 (release 1.1)
+0x000B   ``OVER_SEEN``         RC      0x00000000    [0] ``over_limit`` has been high since the last
+                                                     write to this address (release 1.1)
 =======  ====================  ======  ============  ==================================================
 
 The step size, the averaging window, the capture timeout and the threshold are
 sampled at ``slot_start``, so a write during a slot takes effect in the next
 slot.
+
+9.2 Over-limit status
+---------------------
+
+``OVER_COUNT`` and ``OVER_SEEN`` exist from release 1.1. Release 1.0 returns
+zero for both addresses and ignores writes to them.
+
+``OVER_COUNT`` counts the records of a grid pass whose flag bit 0 is set (result
+port, beat 0, bit 48). It changes once for each pass, at edge n + 1, where edge
+n transfers the last beat of the pass (the second beat of direction 255). A read
+whose core access is taken at edge n + 1 or earlier returns the previous count,
+and one taken later returns the new count. The core access of a ring read
+follows the fourth word of its request by several ring cycles and is not seen
+at the ports, so a read near the end of a pass returns either count, never a
+count of part of a pass. The counts of passes that follow one another are not
+added.
+
+The count covers every record of the pass however long the result port stalls,
+since the copy waits for the last beat. A slot whose capture to correct phases
+are skipped still sends a full pass and updates ``OVER_COUNT``. An ignored
+``slot_start`` changes neither register, but it raises ``over_limit`` and so
+sets ``OVER_SEEN``. A core reset sets both registers to zero, and a pass cut
+short by it leaves ``OVER_COUNT`` at zero until the first complete pass after
+the reset.
+
+``OVER_SEEN`` bit 0 is set at each edge at which ``over_limit`` is high, so it
+reads one from the cycle after ``over_limit`` rises. A write of any value
+clears it at the edge of its core access, but if ``over_limit`` is high at that
+edge the bit stays set. A read that follows a clearing write therefore shows
+one when ``over_limit`` is still high or has been high since the write. A ring
+reset alone changes neither register.
 
 10. Summary of shared resources
 ===============================
@@ -393,6 +428,9 @@ steering write against a grid pass             the half waits in the port until 
 two tracker updates of one element             path 0 first; the second reads the gain the first wrote
 result back-pressure                           the pass waits at a direction boundary; nothing is lost
 ``slot_start`` during a sequence               ignored, counted, ``over_limit`` raised
+clearing write to ``OVER_SEEN`` with           the bit stays set
+``over_limit`` high
+read of ``OVER_COUNT`` at the end of a pass    the previous or the new count, each of one whole pass
 chain-index change during a capture            that path restarts with the new chain
 capture timeout                                that path is skipped; its gain is unchanged
 ring packet while the crossing is open         answered busy, not done
@@ -406,7 +444,9 @@ Port               Lost at a core reset
 =================  ===============================================================
 observation        the capture in progress
 weight and table   the words held in the port; the weight load closes
-result             the queued records and the second beat of a started record
+result             the queued records and the second beat of a started record; the
+                   count of the pass in progress (``OVER_COUNT`` and ``OVER_SEEN``
+                   read zero)
 DPD                the grant and every read in flight
 ring               nothing; core accesses are answered with status 2 meanwhile
 =================  ===============================================================

@@ -314,6 +314,38 @@ port, which stops the pass, therefore never leaves the flag low while slots go
 unevaluated. The averaging register m and the threshold are sampled at
 ``slot_start``, so a pass uses one setting throughout.
 
+4.6 Over-limit status
+---------------------
+
+Release 1.1 adds two registers that let the limiter firmware, which polls the
+ring at millisecond intervals, see an episode that ended between two polls and
+how far the array is over. Release 1.0 reads both addresses as zero.
+
+``OVER_COUNT`` holds the number of records of the last completed grid pass
+whose flag bit 0 was set, 0 to 256. A 9-bit counter next to the result queue is
+cleared when a pass is accepted and counts each record that enters the queue
+with flag bit 0 set. The pass ends in the cycle after the edge that transfers
+its last beat, and ``OVER_COUNT`` takes the counter's value at the end of that
+cycle. A register read samples its field at the edge at which the core takes
+the request, so a read taken at the copy edge returns the previous pass's count,
+and a read taken at any later edge the new one. A read thus always returns
+the count of one whole pass.
+
+A stalled result port delays the end of the pass, and with it the copy, but
+loses no record, so the count still covers all 256 records. A skipped slot
+still runs its grid pass, which is counted as any other. A ``slot_start`` that
+is ignored starts no pass and changes neither register. A core reset clears
+the counter and ``OVER_COUNT``, so a pass cut short by the reset is never
+copied and ``OVER_COUNT`` reads zero until the first pass after the reset ends.
+
+``OVER_SEEN`` bit 0 is set at every edge at which ``over_limit`` is high, so it
+is high from the cycle after ``over_limit`` rises, whatever raised the flag. A
+write of any value to ``OVER_SEEN`` clears it at the edge at which the core
+takes the write, unless ``over_limit`` is high at that edge, in which case it
+stays set. A core reset clears it. Neither register depends on ``scan_mode``
+or ``scan_en`` outside a scan shift, and a shift overwrites both, as every
+other scan flop.
+
 5. Memories
 ===========
 
