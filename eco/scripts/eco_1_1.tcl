@@ -1,0 +1,100 @@
+# ---------------------------------------------------------------------------
+# eco_1_1.tcl    Release 1.1 ECO, first session: cells, placement, routing
+# ---------------------------------------------------------------------------
+
+set eco_scripts [file dirname [file normalize [info script]]]
+source [file join $eco_scripts eco_session.tcl]
+
+eco_load 5_eco11_start.odb $::env(RPE_FLOW_SDC)
+set block [ord::get_db_block]
+eco_write_signature
+set masters [eco_masters]
+eco_write_start
+
+# ---------------------------------------------------------------------------
+# New cells
+# ---------------------------------------------------------------------------
+
+# Fill gives way to the new cells and is placed again at the end
+remove_fillers
+global_route -start_incremental
+
+set logic_flops [eco_add_logic]
+set logic_cells $eco_new_insts
+set spare_flops [eco_add_spares]
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# The count and its copy start among the evaluator's control registers, the
+# sticky bit and the read path among the read-data registers
+set evaluator_references {}
+foreach name {u_evaluator.over_limit u_evaluator.final_presented u_evaluator.res_valid
+              u_evaluator.over_flag {u_evaluator.average_pipe\[6\]} u_evaluator.pass_running} {
+  lappend evaluator_references [eco_register $name]
+}
+set regs_references {}
+for {set i 0} {$i < 9} {incr i} {
+  lappend regs_references [eco_register "u_regs.reg_read_data\\\[$i\\\]"]
+}
+set places [dict create evaluator [eco_centre $evaluator_references] regs [eco_centre $regs_references]]
+set homes [dict create]
+dict for {name home} $eco_homes {
+  dict set homes $name [dict get $places $home]
+}
+eco_start_locations $logic_cells $homes
+eco_legalize $masters
+global_connect
+
+# ---------------------------------------------------------------------------
+# Clock, scan enable and chains
+# ---------------------------------------------------------------------------
+
+set evaluator_flops {}
+set regs_flops {}
+foreach flop $logic_flops {
+  if {[string match {u_evaluator.*} [$flop getName]]} {
+    lappend evaluator_flops $flop
+  } else {
+    lappend regs_flops $flop
+  }
+}
+eco_hook_flops $evaluator_flops $evaluator_references
+eco_hook_flops $regs_flops $regs_references
+
+eco_stitch [concat $logic_flops $spare_flops] $::env(RESULTS_DIR)/scan_chains.txt
+
+# ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+
+# Repair may insert buffers and size the new cells; every 1.0 cell keeps
+# its master and place
+eco_freeze
+global_route -end_incremental
+estimate_parasitics -global_routing
+eco_report "function mode, new cells on global routes"
+
+set masters_now [eco_masters]
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose
+eco_legalize $masters_now
+global_route -end_incremental
+estimate_parasitics -global_routing
+eco_report "function mode after repair on global routes"
+
+global_connect
+eco_check_start
+orfs_write_db $::env(RESULTS_DIR)/5_eco11_placed.odb
+
+# ---------------------------------------------------------------------------
+# Changed nets only
+# ---------------------------------------------------------------------------
+
+eco_route_touched placed
+orfs_write_db $::env(RESULTS_DIR)/5_eco11_routed.odb
+eco_write_signature
+eco_extract $::env(RESULTS_DIR)/5_eco11_routed.odb $::env(RESULTS_DIR)/eco11_routed.spef
