@@ -95,11 +95,14 @@ own-checks:
 
 # The views come first, since the command compares them with the committed
 # ones. Every part runs whatever the others give, and any failing fails.
+# Release 1.0 is built and signed off first, then the 1.1 ECO on its final
+# database.
 signoff: eco
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) full-signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -142,9 +145,17 @@ $(HANDOFF)/rpe_%.lib: $(HANDOFF)/rpe_%.spef flow/scripts/handoff_model.tcl \
 	$(call handoff_session,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=flow/constraints/rpe_views.sdc \
 	  HANDOFF_LIB=$@ $(HANDOFF_RUN) flow/scripts/handoff_model.tcl,$(HANDOFF)/rpe_$*_lib.log)
 
-$(HANDOFF)/rpe_%.sdc: flow/constraints/rpe_%.sdc $(HANDOFF)/rpe_slow.spef flow/scripts/handoff_sdc.tcl
+# Each mode's SDC, which a release may give from its own folder
+FUNC_SDC  ?= flow/constraints/rpe_func.sdc
+SHIFT_SDC ?= flow/constraints/rpe_shift.sdc
+
+$(HANDOFF)/rpe_func.sdc: $(FUNC_SDC) $(HANDOFF)/rpe_slow.spef flow/scripts/handoff_sdc.tcl
 	$(call handoff_session,$(HANDOFF_ENV) HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ \
-	  $(HANDOFF_RUN) flow/scripts/handoff_sdc.tcl,$(HANDOFF)/rpe_$*_sdc.log)
+	  $(HANDOFF_RUN) flow/scripts/handoff_sdc.tcl,$(HANDOFF)/rpe_func_sdc.log)
+
+$(HANDOFF)/rpe_shift.sdc: $(SHIFT_SDC) $(HANDOFF)/rpe_slow.spef flow/scripts/handoff_sdc.tcl
+	$(call handoff_session,$(HANDOFF_ENV) HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ \
+	  $(HANDOFF_RUN) flow/scripts/handoff_sdc.tcl,$(HANDOFF)/rpe_shift_sdc.log)
 
 # The committed abstract and models, renewed from the last build
 handoff-update: handoff
@@ -195,6 +206,38 @@ eco-bench: eco-source
 eco-verify: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/eco_verify
 
+# The gate patch, placement, routing and repair on the 1.0 final database,
+# which must be built first (make eco)
+ECO_FINAL := build/flow/eco11/results/asap7/rpe/eco11
+
+.PHONY: eco-synth eco-layout eco-handoff eco-handoff-update eco-full-signoff eco-own-checks eco-signoff
+
+eco-synth: eco-source
+	$(MAKE) -C eco synth NUM_CORES=$(NUM_CORES)
+
+eco-layout: eco-source
+	$(MAKE) -C eco layout NUM_CORES=$(NUM_CORES)
+
+eco-handoff:
+	$(MAKE) handoff FINAL=$(ECO_FINAL) HANDOFF=build/handoff11 SHIFT_SDC=eco/constraints/rpe_shift.sdc
+
+eco-handoff-update: eco-handoff
+	mkdir -p handoff/1.1
+	cp build/handoff11/rpe.lef build/handoff11/rpe_slow.lib build/handoff11/rpe_fast.lib handoff/1.1/
+
+eco-full-signoff:
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eco11
+
+eco-own-checks:
+	RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl bash tests/own/run.sh $(ECO_FINAL) build/own11
+
+eco-signoff: eco-synth eco-layout
+	status=0; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-full-signoff || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -207,6 +250,7 @@ ci: ci-tests ci-flow
 ci-tests:
 	$(MAKE) check-cases model-test unit fourstate
 	$(MAKE) verify NUM_CORES=$(CI_TEST_CORES)
+	$(MAKE) eco-verify NUM_CORES=$(CI_TEST_CORES)
 
 ci-flow:
 	$(MAKE) place

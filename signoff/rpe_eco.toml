@@ -19,6 +19,17 @@ odb   = "build/flow/$final/results/asap7/rpe/$final/6_final.odb"
 gds   = "build/flow/$final/results/asap7/rpe/$final/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+
+# Only new cells are placed, in free sites, and only changed nets routed
+[frozen]
+start  = "build/flow/$release/results/asap7/rpe/$release/6_final.odb"
+keep   = ["ports", "placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "fill and decap cells of the released layout give way where the new and spare cells go, and fill is placed again after routing"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
@@ -26,9 +37,11 @@ gds   = "build/flow/$final/results/asap7/rpe/$final/6_final.gds"
 name = "func"
 sdc  = ["flow/constraints/rpe_func.sdc"]
 
+# In shift mode the chain that starts with ring_clk flops takes its scan
+# input against ring_clk
 [[mode]]
 name = "shift"
-sdc  = ["flow/constraints/rpe_shift.sdc"]
+sdc  = ["eco/constraints/rpe_shift.sdc"]
 
 # ---------------------------------------------------------------------------
 # Clocks and ports beyond the locked limits
