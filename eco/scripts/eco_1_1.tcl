@@ -20,7 +20,7 @@ remove_fillers
 global_route -start_incremental
 
 set logic_flops [eco_add_logic]
-set logic_cells $eco_new_insts
+set logic_cells $::eco_new_insts
 set spare_flops [eco_add_spares]
 
 # ---------------------------------------------------------------------------
@@ -38,9 +38,9 @@ set regs_references {}
 for {set i 0} {$i < 9} {incr i} {
   lappend regs_references [eco_register "u_regs.reg_read_data\\\[$i\\\]"]
 }
-set places [dict create evaluator [eco_centre $evaluator_references] regs [eco_centre $regs_references]]
+set places [dict create evaluator [eco_mean_location $evaluator_references] regs [eco_mean_location $regs_references]]
 set homes [dict create]
-dict for {name home} $eco_homes {
+dict for {name home} $::eco_homes {
   dict set homes $name [dict get $places $home]
 }
 eco_start_locations $logic_cells $homes
@@ -63,7 +63,7 @@ foreach flop $logic_flops {
 eco_hook_flops $evaluator_flops $evaluator_references
 eco_hook_flops $regs_flops $regs_references
 
-eco_stitch [concat $logic_flops $spare_flops] $::env(RESULTS_DIR)/scan_chains.txt
+eco_stitch_scan [concat $logic_flops $spare_flops] $::env(RESULTS_DIR)/scan_chains.txt
 
 # ---------------------------------------------------------------------------
 # Repair on global routes

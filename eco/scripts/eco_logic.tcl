@@ -49,8 +49,8 @@ proc eco_qn {name} {
 # ---------------------------------------------------------------------------
 
 # Every new cell and net, with the place that it starts from
-set eco_new_insts {}
-set eco_new_flops {}
+set ::eco_new_insts {}
+set ::eco_new_flops {}
 
 proc eco_net {name} {
   set block [ord::get_db_block]

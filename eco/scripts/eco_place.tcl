@@ -50,7 +50,7 @@ proc eco_start_locations {insts homes} {
 }
 
 # Mean location of a list of instances
-proc eco_centre {insts} {
+proc eco_mean_location {insts} {
   set sum_x 0.0
   set sum_y 0.0
   foreach inst $insts {
