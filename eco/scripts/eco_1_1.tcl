@@ -5,7 +5,7 @@
 set eco_scripts [file dirname [file normalize [info script]]]
 source [file join $eco_scripts eco_session.tcl]
 
-eco_load 5_eco11_start.odb $::env(RPE_FLOW_SDC)
+eco11_load 5_eco11_start.odb $::env(RPE_FLOW_SDC)
 set block [ord::get_db_block]
 eco_write_signature
 set masters [eco_masters]
@@ -22,6 +22,19 @@ global_route -start_incremental
 set logic_flops [eco_add_logic]
 set logic_cells $::eco_new_insts
 set spare_flops [eco_add_spares]
+
+# global_connect passes over cells marked do-not-touch, as the spares are
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[string match {spare_*} [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend spare_cells $inst
+  }
+}
+global_connect
+foreach inst $spare_cells {
+  $inst setDoNotTouch 1
+}
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -45,7 +58,6 @@ dict for {name home} $::eco_homes {
 }
 eco_start_locations $logic_cells $homes
 eco_legalize $masters
-global_connect
 
 # ---------------------------------------------------------------------------
 # Clock, scan enable and chains
@@ -66,27 +78,17 @@ eco_hook_flops $regs_flops $regs_references
 eco_stitch_scan [concat $logic_flops $spare_flops] $::env(RESULTS_DIR)/scan_chains.txt
 
 # ---------------------------------------------------------------------------
-# Repair on global routes
+# Global routes
 # ---------------------------------------------------------------------------
 
-# Repair may insert buffers and size the new cells; every 1.0 cell keeps
-# its master and place
+# Repair waits for the extracted wires of the next sessions: on global-route
+# estimates the released nets read far from their signed-off figures
 eco_freeze
 global_route -end_incremental
 estimate_parasitics -global_routing
 eco_report "function mode, new cells on global routes"
+report_checks -path_delay min -group_path_count 10 -format end
 
-set masters_now [eco_masters]
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose
-eco_legalize $masters_now
-global_route -end_incremental
-estimate_parasitics -global_routing
-eco_report "function mode after repair on global routes"
-
-global_connect
 eco_check_start
 orfs_write_db $::env(RESULTS_DIR)/5_eco11_placed.odb
 

@@ -9,7 +9,7 @@
 set eco_scripts [file dirname [file normalize [info script]]]
 source [file join $eco_scripts eco_session.tcl]
 
-eco_load 5_eco11_shift.odb $::env(RPE_FLOW_SDC)
+eco11_load 5_eco11_shift.odb $::env(RPE_FLOW_SDC)
 eco_read_spef $::env(RESULTS_DIR)/eco11_routed.spef
 eco_freeze
 

@@ -2,15 +2,24 @@
 # eco_session.tcl    Procedures shared by the release 1.1 ECO sessions
 # ---------------------------------------------------------------------------
 
-set eco_scripts  [file dirname [file normalize [info script]]]
-set project_root [file dirname [file dirname $eco_scripts]]
+set eco_scripts     [file dirname [file normalize [info script]]]
+set ::project_root  [file dirname [file dirname $eco_scripts]]
 
 # The 1.0 ECO stage's loading, extraction, net signatures and legalization
-source [file join $project_root flow scripts eco_common.tcl]
+source [file join $::project_root flow scripts eco_common.tcl]
 source [file join $eco_scripts eco_logic.tcl]
 source [file join $eco_scripts eco_place.tcl]
 source [file join $eco_scripts eco_spares.tcl]
 source [file join $eco_scripts eco_scan.tcl]
+
+# eco_load finds the flow's layer settings beside the running script, so it
+# runs here as if from the flow's own folder
+proc eco11_load {odb sdc} {
+  set running [info script]
+  info script [file join $::project_root flow scripts eco_common.tcl]
+  eco_load $odb $sdc
+  info script $running
+}
 
 # ---------------------------------------------------------------------------
 # The released cells
