@@ -29,9 +29,11 @@ check-cases:
 model-test:
 	$(PYTHON) -m pytest -q model
 
+# The lane clock self-test runs the RTL too, and its damaged copy
 unit:
 	bash tests/unit/run.sh
 	bash tests/unit/lanes.sh
+	bash tests/unit/lane_clock.sh --self-test
 
 # ---------------------------------------------------------------------------
 # Bench and mutants on the RTL
