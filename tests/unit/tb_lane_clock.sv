@@ -81,7 +81,7 @@ module tb_lane_clock #(
   // first after its release are not judged, because the evaluator delays its
   // reset by one edge. Each check runs one time step after a falling edge, so
   // that it sees the stimulus applied at that edge.
-  typedef enum int {UNJUDGED, STILL, RUNNING} gate_state_t;
+  typedef enum int {UNJUDGED, STILL, RUNNING, IN_RESET} gate_state_t;
 
   gate_state_t expected     = UNJUDGED;
   gate_state_t upcoming     = UNJUDGED;
@@ -109,12 +109,12 @@ module tb_lane_clock #(
       last_edges[k] = gated_edges[k];
 
       case (expected)
-        RUNNING: begin
+        RUNNING, IN_RESET: begin
           if (!rose) begin
             missing_edges[k]++;
             if (errors++ < MESSAGES)
               $display("UNIT FAIL edge %0d: lane %0d gated clock still, expected running", edge_number, k);
-          end else if (reset_cycles > 0) begin
+          end else if (expected == IN_RESET) begin
             reset_edges[k]++;
           end else begin
             work_edges[k]++;
@@ -137,7 +137,7 @@ module tb_lane_clock #(
     free_cycles  = reset_n ? free_cycles + 1 : 0;
     expected     = upcoming;
     if (!reset_n)
-      upcoming = (reset_cycles > 1) ? RUNNING : UNJUDGED;
+      upcoming = (reset_cycles > 1) ? IN_RESET : UNJUDGED;
     else if (free_cycles < 2)
       upcoming = UNJUDGED;
     else if (pass_busy || pass_start)
