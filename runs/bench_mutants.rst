@@ -154,6 +154,33 @@ the extra edges, which change power only, and the proof stayed undecided
 within its time limit. The survivor is within the control draw's bar and is
 left as it is.
 
+The unit test ``lane_clock`` (``tests/unit/tb_lane_clock.sv``) now catches
+the mutant. It runs the evaluator alone through reset, two passes back to back
+with a stalled result port in the second, and idle cycles before and after,
+and counts the rising edges of each lane's gated clock. The lane's enable is
+high from the edge after a pass is accepted until the pass ends (specification,
+section 4.4), so the gated clock must rise at every edge from the second after
+the accept to the one that ends the cycle of ``pass_done``, and at every edge
+of reset, and at no other edge. ``make unit`` runs it as
+``bash tests/unit/lane_clock.sh --self-test``, which also builds a copy of the
+RTL with lane 1's clock enable tied high (``tests/unit/lane1_gate_open.patch``)
+and passes only when the RTL passes and that copy fails. Its output at commit
+``78dc010`` was::
+
+   lane 0: 14 gated edges in reset, 263162 in 2 passes, 0 in 597 idle cycles, 0 missing
+   lane 1: 14 gated edges in reset, 263162 in 2 passes, 0 in 597 idle cycles, 0 missing
+   UNIT PASS lane clock
+   LANE CLOCK SELF-TEST rtl passes
+   UNIT FAIL edge 19: lane 1 gated clock rose with no pass running
+   ...
+   lane 1: 14 gated edges in reset, 263162 in 2 passes, 597 in 597 idle cycles, 0 missing
+   LANE CLOCK SELF-TEST lane1_gate_open is caught
+   LANE CLOCK SELF-TEST PASS
+
+The sign-off command still counts mutant 92 as a survivor, because its draw
+runs only the top-level bench, which cannot look inside the design. The mutant
+run was not repeated, since neither the RTL nor the bench changed.
+
 4. Bench time
 =============
 

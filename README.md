@@ -136,7 +136,8 @@ Icarus Verilog 13 and Python 3. The test command, which `.ci/run` calls, is:
     make -j2 --output-sync=recurse ci
 
 It runs two branches side by side. One regenerates and compares the cases, runs the model's self-test, the unit
-tests and the lane-count elaboration test, runs the four-state simulation with
+tests, the lane-count elaboration test and the lane clock-gate test with its
+self-test, runs the four-state simulation with
 its self-test, runs `signoff run signoff/rpe.toml --only
 lock,design,bench,coverage,mutants`; the other takes the flow through placement with the
 scan chains stitched, checks the floorplan and scan targets, and runs
