@@ -298,7 +298,7 @@ proc eco_add_spares {{pitch 40.0} {room 4.0}} {
       }
 
       # Inputs on the tie, flops on scan enable and a free-running leaf
-      set tie_net [odb::dbNet_create $block spare_${tag}_tie]
+      set tie_net [odb::dbNet_create $block spare_${tag}_low]
       [$tie findITerm L] connect $tie_net
       foreach inst [lrange $insts 1 end] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
