@@ -316,6 +316,8 @@ proc eco_add_spares {{pitch 40.0} {room 4.0}} {
         # Repair in the ECO session must neither size nor remove them
         $inst setDoNotTouch 1
       }
+      # The flops are left without dont_touch, which stops the tree builder
+      # (ODB-0370) in any later clock step
       $tie setDoNotTouch 1
 
       incr clusters
