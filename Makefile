@@ -212,7 +212,8 @@ eco-verify: eco-source
 # which must be built first (make eco)
 ECO_FINAL := build/flow/eco11/results/asap7/rpe/eco11
 
-.PHONY: eco-synth eco-layout eco-handoff eco-handoff-update eco-full-signoff eco-own-checks eco-signoff
+.PHONY: eco-synth eco-layout eco-handoff eco-handoff-update eco-full-signoff eco-own-checks eco-signoff \
+        eco-picture
 
 eco-synth: eco-source
 	$(MAKE) -C eco synth NUM_CORES=$(NUM_CORES)
@@ -239,6 +240,19 @@ eco-signoff: eco-synth eco-layout
 	$(MAKE) eco-full-signoff || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
+
+# Layout picture with the ECO logic and spare cells marked. Cells missing from
+# the 1.0 cell list beside the database count as ECO logic with the named ones.
+ECO_PICTURE_ODB   ?= $(ECO_FINAL)/6_final.odb
+ECO_PICTURE_WIRES ?= cells
+ECO_PICTURE_LIST   = $(wildcard $(dir $(ECO_PICTURE_ODB))eco11_start_cells.txt)
+ECO_PICTURE_FLAGS  = $(ECO_PICTURE_WIRES) $(if $(ECO_PICTURE_LIST),--released $(ECO_PICTURE_LIST))
+eco-picture:
+	mkdir -p build/picture11
+	PICTURE_ODB=$(ECO_PICTURE_ODB) PICTURE_DEF=build/picture11/layout.def \
+	  openroad -no_init -exit flow/scripts/write_def.tcl > build/picture11/write_def.log
+	$${PYTHON_EXE:-python3} eco/scripts/eco_picture.py build/picture11/layout.def runs/layout_eco11.png 1600 1000 $(ECO_PICTURE_FLAGS)
+	$${PYTHON_EXE:-python3} eco/scripts/eco_picture.py build/picture11/layout.def runs/layout_eco11_small.png 640 400 $(ECO_PICTURE_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
