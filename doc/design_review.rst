@@ -308,3 +308,73 @@ checkout), whose routed figures are given where they bear on a finding.
      - The specification says what is built: the spine is estimated on M5,
        and the dummy loads are named.
      - specification, clocking section
+
+4. Release 1.1
+==============
+
+The over-limit status change of release 1.1 was reviewed as an ECO on the
+released layout, with the same method. The register function held in the
+cases worked through it: a stalled result port, ignored and skipped slots, a
+core reset in the middle of a pass, a clearing write meeting a set, a count of
+256 and a read through the ring crossing. The table below gives the faults
+that were found in the plan of the ECO and while it was carried out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released database is filled, so the new and spare cells have no
+       free sites, and the released ECO rounds resize, swap and remove cells
+       that the frozen placement must keep.
+     - high
+     - Fill gives way and is placed again, listed under ``except`` in the
+       frozen table. Every 1.0 cell is locked in legalization and marked
+       do-not-touch for repair, which then only inserts buffers and sizes
+       new cells. Each session stops if a 1.0 cell changed.
+     - ``frozen`` of the 1.1 configuration; the sessions' own check
+       (FLW-974)
+   * - E2
+     - About 20 new flops on one chain and 62 spare flops on none leave the
+       chains unequal and scan flops off every chain.
+     - high
+     - New and spare flops go into the nearest link of the ``clk`` part of
+       the chains, balanced to within one flop, and the chain file is
+       written again.
+     - scan-shift simulation and floorplan check on the 1.1 database
+   * - E3
+     - The 1.1 configuration needs limits of its own name, record rows and
+       hand-off views, or ``lock``, ``record`` and ``rebuilt`` cannot judge
+       it.
+     - medium
+     - Locked limits of the ECO configuration, its own rows in the record
+       and its own LEF and Liberty under ``handoff/1.1``.
+     - ``lock``, ``record`` and ``rebuilt`` of the 1.1 release run
+   * - E4
+     - Spare cells marked do-not-touch before the supply connection are
+       passed over by it (ODB-0383), so their supply pins float.
+     - medium
+     - The spares are connected to the supplies first, then marked.
+     - ``grid`` and ``lvs`` of the 1.1 configuration
+   * - E5
+     - Repair on global-route estimates reads the released nets far from
+       their extracted figures (hold -50.3 ps at the accumulation SRAM
+       inputs, which pass at sign-off), and stops on one released net's
+       global route (RSZ-0074).
+     - medium
+     - Repair runs only on extracted wires, after the first routing of the
+       changed nets.
+     - trial on the database of run ``pass5``
+   * - E6
+     - The kit's library has no two-input multiplexer cell for the spare
+       clusters.
+     - low
+     - Each cluster holds two AO22x1 in its place, which form a multiplexer
+       with one of the cluster's inverters.
+     - spare cell list in the ECO record
+

@@ -22,12 +22,14 @@ gds   = "build/flow/$final/results/asap7/rpe/$final/6_final.gds"
 # Frozen layout
 # ---------------------------------------------------------------------------
 
-# Only new cells are placed, in free sites, and only changed nets routed
+# Only new cells are placed, in free sites, and only changed nets routed.
+# Fill and decap cells give way where the new cells go and are placed again
+# after routing. The check leaves fill out of its comparison, so they need no
+# except entry, and an entry that matches no change would fail it.
 [frozen]
 start  = "build/flow/$release/results/asap7/rpe/$release/6_final.odb"
 keep   = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill and decap cells of the released layout give way where the new and spare cells go, and fill is placed again after routing"
+reason = "release 1.1 is a functional ECO on the released layout"
 
 # ---------------------------------------------------------------------------
 # Modes
