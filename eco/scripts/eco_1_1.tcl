@@ -41,22 +41,15 @@ foreach inst $spare_cells {
 # ---------------------------------------------------------------------------
 
 # The count and its copy start among the evaluator's control registers, the
-# sticky bit and the read path among the read-data registers
-set evaluator_references {}
-foreach name {u_evaluator.over_limit u_evaluator.final_presented u_evaluator.res_valid
-              u_evaluator.over_flag {u_evaluator.average_pipe\[6\]} u_evaluator.pass_running} {
-  lappend evaluator_references [eco_register $name]
+# sticky bit and the read path among the read-data registers. Tap buffers
+# stay beside the released net that they load.
+set start_cells {}
+foreach inst $logic_cells {
+  if {[lsearch -exact $::eco_taps $inst] < 0} {
+    lappend start_cells $inst
+  }
 }
-set regs_references {}
-for {set i 0} {$i < 9} {incr i} {
-  lappend regs_references [eco_register "u_regs.reg_read_data\\\[$i\\\]"]
-}
-set places [dict create evaluator [eco_mean_location $evaluator_references] regs [eco_mean_location $regs_references]]
-set homes [dict create]
-dict for {name home} $::eco_homes {
-  dict set homes $name [dict get $places $home]
-}
-eco_start_locations $logic_cells $homes
+eco_start_locations $start_cells $::eco_homes
 eco_legalize $masters
 
 # ---------------------------------------------------------------------------
@@ -72,8 +65,8 @@ foreach flop $logic_flops {
     lappend regs_flops $flop
   }
 }
-eco_hook_flops $evaluator_flops $evaluator_references
-eco_hook_flops $regs_flops $regs_references
+eco_hook_flops $evaluator_flops [dict get $::eco_references evaluator]
+eco_hook_flops $regs_flops [dict get $::eco_references regs]
 
 eco_stitch_scan [concat $logic_flops $spare_flops] $::env(RESULTS_DIR)/scan_chains.txt
 
@@ -83,7 +76,6 @@ eco_stitch_scan [concat $logic_flops $spare_flops] $::env(RESULTS_DIR)/scan_chai
 
 # Repair waits for the extracted wires of the next sessions: on global-route
 # estimates the released nets read far from their signed-off figures
-eco_freeze
 global_route -end_incremental
 estimate_parasitics -global_routing
 eco_report "function mode, new cells on global routes"

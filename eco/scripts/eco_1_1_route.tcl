@@ -11,7 +11,6 @@ source [file join $eco_scripts eco_session.tcl]
 
 eco11_load 5_eco11_shift.odb $::env(RPE_FLOW_SDC)
 eco_read_spef $::env(RESULTS_DIR)/eco11_routed.spef
-eco_freeze
 
 # ---------------------------------------------------------------------------
 # Rounds
@@ -21,16 +20,26 @@ set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   eco_report "round $round"
 
+  # Sizing sees every released cell as do-not-touch. Hold repair only
+  # inserts buffers, and must reach the released cells' load pins, which a
+  # do-not-touch cell refuses (RSZ-3006).
   lassign [eco_slack] setup hold electrical
   if {$setup < 0 || $hold < 0 || $electrical > 0} {
     set masters [eco_masters]
     global_route -start_incremental
-    repair_design -verbose
-    repair_timing -setup -setup_margin 5 -verbose
+    eco_freeze
+    if {$electrical > 0} {
+      repair_design -verbose
+    }
+    if {$setup < 0} {
+      repair_timing -setup -setup_margin 5 -verbose
+    }
+    eco_unfreeze
     repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
     eco_legalize $masters
     global_route -end_incremental
     global_connect
+    eco_check_start
   }
 
   if {[eco_route_touched round_$round] == 0} {
@@ -51,7 +60,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 eco_report "function mode after the ECO"
 eco_check_start
-eco_unfreeze
 
 filler_placement $::env(FILL_CELLS)
 global_connect

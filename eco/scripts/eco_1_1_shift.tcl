@@ -11,7 +11,6 @@ source [file join $eco_scripts eco_session.tcl]
 
 eco11_load 5_eco11_routed.odb $::env(RPE_SHIFT_SDC)
 eco_read_spef $::env(RESULTS_DIR)/eco11_routed.spef
-eco_freeze
 eco_report "shift mode before repair"
 report_checks -path_delay min -group_path_count 20 -format end
 

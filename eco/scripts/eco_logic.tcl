@@ -51,6 +51,7 @@ proc eco_qn {name} {
 # Every new cell and net, with the place that it starts from
 set ::eco_new_insts {}
 set ::eco_new_flops {}
+set ::eco_taps      {}
 
 proc eco_net {name} {
   set block [ord::get_db_block]
@@ -78,7 +79,9 @@ proc eco_cell {name master_name pins {home ""}} {
     [$inst findITerm $pin] connect $net
   }
   lappend eco_new_insts $inst
-  dict set eco_homes $name $home
+  if {$home ne ""} {
+    dict set eco_homes $name [dict get $::eco_places $home]
+  }
   return $inst
 }
 
@@ -88,6 +91,51 @@ proc eco_flop {name d qn home} {
   set inst [eco_cell $name SDFHx1_ASAP7_75t_L [list D $d QN $qn] $home]
   lappend eco_new_flops $inst
   return $inst
+}
+
+# A new load on a released net is taken through a buffer of its own, on the
+# buffered copy of the net whose driver lies nearest the new logic, so that
+# the released net gains one short stub and its slew and timing barely move
+proc eco_tap {net place name} {
+  lassign [dict get $::eco_places $place] x y
+  set candidates [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match {BUF*} $master] && ![string match {HB*} $master]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend candidates [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+
+  set best ""
+  foreach candidate $candidates {
+    foreach iterm [$candidate getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+        set best_location [list $dx $dy]
+      }
+    }
+  }
+
+  set inst [eco_cell $name BUFx2_ASAP7_75t_L [list A $best Y _$name]]
+  $inst setLocation {*}$best_location
+  $inst setPlacementStatus PLACED
+  lappend ::eco_taps $inst
+  utl::info FLW 967 "ECO: $name taps [$best getName], [llength $candidates] copies of [$net getName]"
+  return _$name
 }
 
 # ---------------------------------------------------------------------------
@@ -100,8 +148,25 @@ proc eco_add_logic {} {
   eco_register_index
   set L _ASAP7_75t_L
 
+  # Start points: the evaluator's control registers and the read-data
+  # registers, which also lend their clocks to the new flops
+  set ::eco_references [dict create evaluator {} regs {}]
+  foreach name {u_evaluator.over_limit u_evaluator.final_presented u_evaluator.res_valid
+                u_evaluator.over_flag {u_evaluator.average_pipe\[6\]} u_evaluator.pass_running} {
+    dict lappend ::eco_references evaluator [eco_register $name]
+  }
+  for {set i 0} {$i < 9} {incr i} {
+    dict lappend ::eco_references regs [eco_register "u_regs.reg_read_data\\\[$i\\\]"]
+  }
+  set ::eco_places [dict create]
+  foreach place {evaluator regs} {
+    dict set ::eco_places $place [eco_mean_location [dict get $::eco_references $place]]
+  }
+
   # Existing registers, read through QN
-  set reset_n_q      [eco_qn u_ring_node.core_reset_local_n]
+  set reset_root      [eco_qn u_ring_node.core_reset_local_n]
+  set reset_evaluator [eco_tap $reset_root evaluator eco_tap_reset_evaluator]
+  set reset_regs      [eco_tap $reset_root regs eco_tap_reset_regs]
   set pass_start_n   [eco_qn u_sequencer.pass_start]
   set running_n      [eco_qn u_evaluator.pass_running]
   set presented_n    [eco_qn u_evaluator.final_presented]
@@ -122,9 +187,8 @@ proc eco_add_logic {} {
   eco_cell eco_pass_done_n      INVx1$L    [list A _eco_pass_done Y _eco_pass_done_n] $E
   eco_cell eco_pass_busy        NOR2x1$L   [list A $running_n B _eco_pass_done Y _eco_pass_busy] $E
   eco_cell eco_pass_accept      NOR2x1$L   [list A $pass_start_n B _eco_pass_busy Y _eco_pass_accept] $E
-  eco_cell eco_count_clear      OR2x2$L    [list A $reset_n_q B _eco_pass_accept Y _eco_count_clear] $E
+  eco_cell eco_count_clear      OR2x2$L    [list A $reset_evaluator B _eco_pass_accept Y _eco_count_clear] $E
   eco_cell eco_count_up         NOR2x1$L   [list A $push_n B $over_flag_n Y _eco_carry_0] $E
-  eco_cell eco_reset            INVx1$L    [list A $reset_n_q Y _eco_reset_local_n] $E
 
   # Record counter: clear, else add one on a queued over-threshold record
   for {set i 0} {$i < 9} {incr i} {
@@ -144,7 +208,7 @@ proc eco_add_logic {} {
     eco_cell eco_count_$i       INVx1$L    [list A _eco_count_n_$i Y _eco_count_$i] $E
     eco_cell eco_count_select_$i AOI22x1$L [list A1 _eco_pass_done A2 _eco_records_$i \
                                                  B1 _eco_pass_done_n B2 _eco_count_$i Y _eco_count_select_$i] $E
-    eco_cell eco_count_next_$i  NOR2x1$L   [list A $reset_n_q B _eco_count_select_$i Y _eco_count_d_$i] $E
+    eco_cell eco_count_next_$i  NOR2x1$L   [list A $reset_evaluator B _eco_count_select_$i Y _eco_count_d_$i] $E
   }
 
   # Address decode of 0x000A and 0x000B (regs)
@@ -165,6 +229,7 @@ proc eco_add_logic {} {
   eco_cell eco_address_count    AND2x2$L   [list A _eco_address_base B $address_n(0) Y _eco_address_count] $R
   eco_cell eco_address_seen     AND2x2$L   [list A _eco_address_base B _eco_address_0 Y _eco_address_seen] $R
   eco_cell eco_request          INVx1$L    [list A $request_n Y _eco_request] $R
+  eco_cell eco_reset            INVx1$L    [list A $reset_regs Y _eco_reset_local_n] $R
   eco_cell eco_write            INVx1$L    [list A $write_n Y _eco_write] $R
 
   # Sticky bit: set by the flag, which wins over a clearing write
@@ -173,7 +238,7 @@ proc eco_add_logic {} {
   eco_cell eco_over_limit       INVx1$L    [list A $over_limit_n Y _eco_over_limit] $R
   eco_cell eco_seen_clear_n     NAND3x1$L  [list A _eco_request B _eco_write C _eco_address_seen Y _eco_seen_clear_n] $R
   eco_cell eco_seen_hold_n      AOI21x1$L  [list A1 _eco_seen A2 _eco_seen_clear_n B _eco_over_limit Y _eco_seen_hold_n] $R
-  eco_cell eco_seen_next        NOR2x1$L   [list A $reset_n_q B _eco_seen_hold_n Y _eco_seen_d] $R
+  eco_cell eco_seen_next        NOR2x1$L   [list A $reset_regs B _eco_seen_hold_n Y _eco_seen_d] $R
 
   # Read data: the new fields are ORed into the D input of bits 8:0, which
   # the 1.0 read mux leaves at zero for both addresses
