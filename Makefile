@@ -212,7 +212,7 @@ eco-verify: eco-source
 # which must be built first (make eco)
 ECO_FINAL := build/flow/eco11/results/asap7/rpe/eco11
 
-.PHONY: eco-synth eco-layout eco-handoff eco-handoff-update eco-full-signoff eco-own-checks eco-signoff \
+.PHONY: eco-synth eco-layout eco-handoff eco-handoff-update eco-full-signoff eco-own-checks eco-paths eco-signoff \
         eco-picture
 
 eco-synth: eco-source
@@ -234,11 +234,26 @@ eco-full-signoff:
 eco-own-checks:
 	RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl bash tests/own/run.sh $(ECO_FINAL) build/own11
 
+# Worst paths through the new logic in both modes at SS and FF
+eco-paths:
+	mkdir -p build/eco_paths
+	for mode in func shift; do \
+	  sdc=flow/constraints/rpe_func.sdc; \
+	  [[ $$mode == shift ]] && sdc=eco/constraints/rpe_shift.sdc; \
+	  for corner in slow fast; do \
+	    CHECK_ODB=$(ECO_FINAL)/6_final.odb CHECK_SPEF=$(ECO_FINAL)/6_final.spef CHECK_CORNER=$$corner \
+	    CHECK_SDC=$$sdc REPORT=build/eco_paths/$${mode}_$$corner.rpt \
+	      $(HANDOFF_RUN) eco/scripts/eco_paths.tcl > build/eco_paths/$${mode}_$$corner.log 2>&1; \
+	    grep -Eq '^(PASS|FAIL) eco_paths' build/eco_paths/$${mode}_$$corner.rpt || exit 1; \
+	  done; \
+	done
+
 eco-signoff: eco-synth eco-layout
 	status=0; \
 	$(MAKE) eco-handoff || status=1; \
 	$(MAKE) eco-full-signoff || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	exit $$status
 
 # Layout picture with the ECO logic and spare cells marked. Cells missing from

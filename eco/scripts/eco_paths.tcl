@@ -1,0 +1,46 @@
+# ---------------------------------------------------------------------------
+# eco_paths.tcl    Worst paths through the release 1.1 logic
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. .. flow scripts own_load.tcl]
+check::begin eco_paths
+
+check::run {
+  check::read_odb
+  check::read_corner_libs
+  check::read_timing
+
+  # New logic: the gates of the patch, its registers and its tap buffers
+  set patterns {eco_* u_evaluator.over_records* u_evaluator.over_count* u_regs.over_seen*}
+  set cells [get_cells $patterns]
+  if {[llength $cells] == 0} {
+    error "no cell matches $patterns"
+  }
+  check::line [format "%-12s %d cells" "new logic" [llength $cells]]
+
+  set worst {}
+  foreach {kind flag} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $flag -through $cells -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no $kind path through the new logic"
+    }
+    set path [lindex $paths 0]
+    set slack [sta::time_sta_ui [$path slack]]
+    lappend worst $slack
+    check::line [format "%-12s %.1f ps, %s to %s" $kind $slack \
+                   [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+
+  foreach flag {max min} {
+    sta::with_output_to_variable text {
+      report_checks -path_delay $flag -through $cells -group_path_count 10 -format end
+      report_checks -path_delay $flag -through $cells -fields {slew cap fanout} -digits 1
+    }
+    foreach line [split $text "\n"] {
+      check::line $line
+    }
+  }
+
+  set least [tcl::mathfunc::min {*}$worst]
+  check::finish [expr {$least >= 0}] [format "worst=%.1fps" $least]
+}
