@@ -301,8 +301,20 @@ def case_skip():
     return case
 
 
+# With m = 0 each average is 2^16 P(d) whatever came before, so the slot can
+# be played again after a core reset once its tables are loaded again.
+def case_over_count():
+    case = Case("over_count")
+    case.weight_sets[1] = weight_set(107)
+    case.steering_sets[1] = steering_set(207)
+    case.slots.append(Slot(step=4, window=0, threshold=0, timeout=100,
+                           weights=1, steering=1))
+    case.choose_threshold = lambda results: 0
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_first_slot, case_average, case_gain_track,
-                 case_window, case_capture, case_skip]
+                 case_window, case_capture, case_skip, case_over_count]
 
 
 # ===========================================================================

@@ -29,6 +29,9 @@ RESET_THRESHOLD = (1 << 64) - 1
 COMMIT_ADDRESS  = 0x0200
 STEERING_BASE   = 0x1000
 
+OVER_COUNT_ADDRESS = 0x000A
+OVER_SEEN_ADDRESS  = 0x000B
+
 MASK32          = (1 << 32) - 1
 MASK64          = (1 << 64) - 1
 
@@ -172,6 +175,7 @@ class SlotResult:
         self.averages = []
         self.over = []
         self.over_limit = 0
+        self.over_count = 0
         self.captures = [None, None]
         self.gains_before = []
         self.gains_after = []
@@ -208,6 +212,9 @@ class Block:
         self.kept_half = 0
         self.over_limit = 0
         self.stale = False
+
+        self.over_count = 0
+        self.over_seen = 0
 
         self.slots = 0
         self.skipped = 0
@@ -368,12 +375,37 @@ class Block:
 
         self.over_limit = int(any_over)
         result.over_limit = self.over_limit
+        result.over_count = sum(result.over)
+
+    # -----------------------------------------------------------------------
+    # Over-limit status registers (release 1.1)
+    # -----------------------------------------------------------------------
+
+    def read_register(self, address):
+        if address == OVER_COUNT_ADDRESS:
+            return self.over_count
+        if address == OVER_SEEN_ADDRESS:
+            return self.over_seen
+        raise ValueError("register %04x is not modelled" % address)
+
+    # OVER_COUNT is read-only; a write of any value to OVER_SEEN clears it
+    # unless over_limit is still high.
+    def write_register(self, address, data):
+        if address == OVER_SEEN_ADDRESS:
+            self.over_seen = self.over_limit
+        elif address != OVER_COUNT_ADDRESS:
+            raise ValueError("register %04x is not modelled" % address)
+
+    # A slot_start ignored because a sequence still runs raises the flag
+    def ignore_slot_start(self):
+        self.over_limit = 1
+        self.over_seen = 1
 
     # -----------------------------------------------------------------------
     # One slot
     # -----------------------------------------------------------------------
 
-    def run_slot(self, samples=([], []), gap=2, dpd_grant=False):
+    def run_slot(self, samples=([], []), gap=2, dpd_grant=False, ignored=False):
         result = SlotResult()
         result.gains_before = [self.gain(element) for element in range(CHAINS)]
         self.slots += 1
@@ -400,6 +432,14 @@ class Block:
                                       self.step, self.generator)
                 self.gains[chain] = pack_complex(new_gain[0], new_gain[1], 14)
 
+        # The flag of the previous pass is high until this pass ends, and a
+        # slot_start ignored during the pass keeps it high at the end.
+        seen = self.over_limit
         self.grid_pass(result)
+        if ignored:
+            self.over_limit = 1
+            result.over_limit = 1
+        self.over_count = result.over_count
+        self.over_seen |= seen | self.over_limit
         result.gains_after = [self.gain(element) for element in range(CHAINS)]
         return result

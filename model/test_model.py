@@ -413,6 +413,153 @@ def test_steering_halves_pair_with_last_half_zero():
 
 
 # ===========================================================================
+# Over-limit status registers
+# ===========================================================================
+
+def status(block):
+    return (block.read_register(rpe_model.OVER_COUNT_ADDRESS),
+            block.read_register(rpe_model.OVER_SEEN_ADDRESS))
+
+
+def status_block(seed=50):
+    rng = numpy.random.default_rng(seed)
+    weights = random_complex(rng, (16, 64), -16384, 16383)
+    steering = random_complex(rng, (256, 64), -128, 127)
+    return loaded_block(weights, steering, numpy.full(64, 4096 + 0j), window=0)
+
+
+def test_over_status_reset_values():
+    block = Block()
+    assert status(block) == (0, 0)
+    with pytest.raises(ValueError):
+        block.read_register(0x000C)
+    block.run_slot()
+    assert status(block) == (0, 0)
+
+
+@pytest.mark.parametrize("rank,count", [(None, 0), (-2, 1), (0, 256)])
+def test_over_count_limits(rank, count):
+    block = status_block()
+    first = block.run_slot()
+    assert min(first.power) > 0
+    averages = sorted(first.averages)
+    assert averages[-1] > averages[-2]
+    if rank is None:
+        threshold = rpe_model.RESET_THRESHOLD
+    elif rank == 0:
+        threshold = 0
+    else:
+        threshold = averages[rank]
+    block.configure(threshold=threshold)
+    result = block.run_slot()
+    assert result.averages == first.averages
+    assert result.over_count == count == sum(result.over)
+    assert status(block) == (count, int(count > 0))
+
+
+def test_over_count_is_of_the_last_pass_only():
+    block = status_block()
+    block.configure(threshold=0)
+    block.run_slot()
+    assert status(block)[0] == 256
+    block.configure(threshold=rpe_model.RESET_THRESHOLD)
+    block.run_slot()
+    assert status(block)[0] == 0
+    block.configure(threshold=sorted(block.averages)[127])
+    block.run_slot()
+    block.run_slot()
+    assert status(block)[0] == 128
+
+
+def test_over_count_skipped_slot_and_ignored_strobe():
+    block = status_block()
+    block.configure(threshold=sorted(status_block().run_slot().averages)[199])
+    counted = block.run_slot()
+    assert counted.over_count == 56
+    skipped = block.run_slot(dpd_grant=True)
+    assert skipped.skipped and skipped.over_count == 56
+    assert status(block) == (56, 1)
+
+    block.configure(threshold=rpe_model.RESET_THRESHOLD)
+    quiet = block.run_slot(ignored=True)
+    assert quiet.over_count == 0 and quiet.over_limit == 1
+    assert status(block) == (0, 1)
+    block.write_register(rpe_model.OVER_SEEN_ADDRESS, 0)
+    assert status(block) == (0, 1)
+    block.run_slot()
+    block.write_register(rpe_model.OVER_SEEN_ADDRESS, 0)
+    assert status(block) == (0, 0) and block.over_limit == 0
+    block.ignore_slot_start()
+    assert status(block) == (0, 1)
+
+
+def test_over_seen_sticky_and_clear():
+    block = status_block()
+    block.configure(threshold=0)
+    block.run_slot()
+    assert block.over_limit == 1 and status(block)[1] == 1
+
+    # a clear that meets the flag high leaves the bit set
+    for value in (0, 0xFFFFFFFF):
+        block.write_register(rpe_model.OVER_SEEN_ADDRESS, value)
+        assert status(block)[1] == 1
+
+    # the flag falls at the end of a quiet pass, and the bit stays set
+    block.configure(threshold=rpe_model.RESET_THRESHOLD)
+    block.run_slot()
+    assert block.over_limit == 0 and status(block) == (0, 1)
+    block.write_register(rpe_model.OVER_SEEN_ADDRESS, 0x5A5A5A5A)
+    assert status(block) == (0, 0)
+    block.run_slot()
+    assert status(block) == (0, 0)
+
+    # a write to OVER_COUNT changes nothing
+    block.configure(threshold=0)
+    block.run_slot()
+    block.write_register(rpe_model.OVER_COUNT_ADDRESS, 0)
+    assert status(block) == (256, 1)
+
+
+def test_over_status_core_reset():
+    block = status_block()
+    block.configure(threshold=0)
+    block.run_slot()
+    assert status(block) == (256, 1)
+    block.reset()
+    assert status(block) == (0, 0)
+
+
+def test_over_count_of_committed_cases():
+    import gen_cases
+    for builder in gen_cases.CASE_BUILDERS:
+        case = builder()
+        results = gen_cases.settle_case(case)
+        for index, result in enumerate(results):
+            expect = case_file(case.name, "expect_%d.hex" % index)
+            flags = sum((expect[2 * d] >> 48) & 1 for d in range(256))
+            assert result.over_count == flags
+            assert case_file(case.name, "over_%d.hex" % index) == [int(flags > 0)]
+
+
+def test_case_over_count_replays_after_reset():
+    import gen_cases
+    case = gen_cases.case_over_count()
+    results = gen_cases.settle_case(case)
+    assert results[0].over_count == 256 and min(results[0].power) > 0
+
+    block = Block()
+    for _ in range(2):
+        block.reset()
+        slot = case.slots[0]
+        block.configure(step=slot.step, window=slot.window, timeout=slot.timeout,
+                        threshold=slot.threshold)
+        block.load_weights(case.weight_sets[1])
+        block.load_steering(case.steering_sets[1])
+        assert block.run_slot().beats == case_file("over_count", "expect_0.hex")
+    assert block.run_slot().beats == case_file("over_count", "expect_0.hex")
+
+
+# ===========================================================================
 # Generated cases
 # ===========================================================================
 
