@@ -113,7 +113,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
      #(limit_us * 1000.0 * period_ns);
 --- /dev/null
 +++ b/tb/rpe_tb_over.svh
-@@ -0,0 +1,394 @@
+@@ -0,0 +1,401 @@
 +// ---------------------------------------------------------------------------
 +// rpe_tb_over.svh    Over-limit status registers and end-of-pass probe
 +// ---------------------------------------------------------------------------
@@ -136,8 +136,8 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +  bit          high_now        = 1'b0;
 +
 +  // edges between which the last clear of OVER_SEEN took effect
-+  int          seen_clear_lo   = 0;
-+  int          seen_clear_hi   = 0;
++  int          seen_clear_first = 0;
++  int          seen_clear_last  = 0;
 +
 +  initial begin : clear_over_state
 +    count_from.push_back(0);
@@ -162,8 +162,8 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +    // The synchronizer holds the core in reset for two edges after rst_n
 +    // rises, so the clear is taken to last a few edges longer.
 +    if (reset_now) begin
-+      seen_clear_lo = clock_count;
-+      seen_clear_hi = clock_count + 3;
++      seen_clear_first = clock_count;
++      seen_clear_last = clock_count + 3;
 +      count_from.delete();
 +      count_value.delete();
 +      count_from.push_back(0);
@@ -262,14 +262,20 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +  endtask
 +
 +  task automatic over_check_seen(input logic [31:0] data, input int first_edge, input int last_edge);
-+    bit must;
-+    bit may;
-+    must = any_high(seen_clear_hi, first_edge - 1);
-+    may  = any_high(seen_clear_lo, last_edge - 1);
++    bit    must;
++    bit    may;
++    string expected;
++    must = any_high(seen_clear_last, first_edge - 1);
++    may  = any_high(seen_clear_first, last_edge - 1);
++    if (must)
++      expected = "1";
++    else if (may)
++      expected = "0 or 1";
++    else
++      expected = "0";
 +    if (data[31:1] !== 31'd0 || (must && data[0] !== 1'b1) || (!may && data[0] !== 1'b0))
 +      fail($sformatf("OVER_SEEN read %08h, expected %s (cleared between edges %0d and %0d, read between %0d and %0d)",
-+                     data, must ? "1" : (may ? "0 or 1" : "0"),
-+                     seen_clear_lo, seen_clear_hi, first_edge, last_edge));
++                     data, expected, seen_clear_first, seen_clear_last, first_edge, last_edge));
 +  endtask
 +
 +  task automatic over_check(input logic [15:0] address, input logic [31:0] data, input int id);
@@ -280,8 +286,8 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +  endtask
 +
 +  task automatic over_seen_cleared(input int id);
-+    seen_clear_lo = packet_fourth_cc[id] + 1;
-+    seen_clear_hi = packet_status_cc[id];
++    seen_clear_first = packet_fourth_cc[id] + 1;
++    seen_clear_last = packet_status_cc[id];
 +  endtask
 +
 +  task automatic over_read(input logic [15:0] address, output logic [31:0] data);
@@ -370,15 +376,16 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +  // =========================================================================
 +  // End-of-pass probe
 +  // =========================================================================
-+  // Near the end of every pass the probe takes over res_ready, holds the
-+  // last beat and reads OVER_COUNT with its fourth word placed a chosen
-+  // number of core cycles from the copy edge n + 1.
-+  bit          probe_enabled  = 1'b1;
-+  int          probe_busy     = 0;
-+  int          probe_count    = 0;
-+  int          probe_old_max  = -1000000;
-+  int          probe_new_min  = 1000000;
-+  int          probe_samples  = 0;
++  // Offsets are core cycles from the copy edge n + 1 to the edge that takes
++  // the read's fourth word. The core access follows that word by about 23
++  // cycles in these runs, so the offsets gather there. The first pass of
++  // most runs leaves the count at zero and gets a far offset.
++  bit          probe_enabled      = 1'b1;
++  int          probe_busy         = 0;
++  int          probe_count        = 0;
++  int          probe_old_latest   = -1000000;
++  int          probe_new_earliest = 1000000;
++  int          probe_samples      = 0;
 +
 +  function automatic int probe_offset();
 +    int offsets [$];
@@ -465,16 +472,16 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +      if (old_count != current_count() && last_count_entry >= 0) begin
 +        probe_samples++;
 +        if (last_count_entry == count_value.size() - 1) begin
-+          if (distance < probe_new_min)
-+            probe_new_min = distance;
-+        end else if (distance > probe_old_max)
-+          probe_old_max = distance;
++          if (distance < probe_new_earliest)
++            probe_new_earliest = distance;
++        end else if (distance > probe_old_latest)
++          probe_old_latest = distance;
 +        note($sformatf("end-of-pass read at %0d cycles from the copy edge returned the %0s count %0d",
-+                       distance, (last_count_entry == count_value.size() - 1) ? "new" : "previous",
++                       distance, (last_count_entry == count_value.size() - 1) ? "new" : "old",
 +                       packet_rdata[id]));
-+        if (probe_old_max >= probe_new_min)
++        if (probe_old_latest >= probe_new_earliest)
 +          fail($sformatf("a read at %0d cycles from the copy edge returned the previous count, one at %0d the new count",
-+                         probe_old_max, probe_new_min));
++                         probe_old_latest, probe_new_earliest));
 +      end
 +      if (distance != offset)
 +        note($sformatf("end-of-pass read placed at %0d cycles from the copy edge, %0d intended", distance, offset));
@@ -502,8 +509,8 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +  task automatic over_summary();
 +    string old_text;
 +    string new_text;
-+    old_text = (probe_old_max > -1000000) ? $sformatf("%0d", probe_old_max) : "none";
-+    new_text = (probe_new_min < 1000000) ? $sformatf("%0d", probe_new_min) : "none";
++    old_text = (probe_old_latest > -1000000) ? $sformatf("%0d", probe_old_latest) : "none";
++    new_text = (probe_new_earliest < 1000000) ? $sformatf("%0d", probe_new_earliest) : "none";
 +    if (probe_samples > 0)
 +      $display("NOTE end-of-pass reads with the counts apart: %0d, latest giving the previous count %s, earliest giving the new count %s (cycles from the copy edge)",
 +               probe_samples, old_text, new_text);
