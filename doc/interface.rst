@@ -392,7 +392,8 @@ and one taken later returns the new count. The core access of a ring read
 follows the fourth word of its request by several ring cycles and is not seen
 at the ports, so a read near the end of a pass returns either count, never a
 count of part of a pass. The counts of passes that follow one another are not
-added.
+added, and a pass accepted at edge n + 1 does not disturb the copy of the
+pass that ended.
 
 The count covers every record of the pass however long the result port stalls,
 since the copy waits for the last beat. A slot whose capture to correct phases

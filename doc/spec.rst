@@ -331,12 +331,15 @@ the request, so a read taken at the copy edge returns the previous pass's count,
 and a read taken at any later edge the new one. A read thus always returns
 the count of one whole pass.
 
-A stalled result port delays the end of the pass, and with it the copy, but
-loses no record, so the count still covers all 256 records. A skipped slot
-still runs its grid pass, which is counted as any other. A ``slot_start`` that
-is ignored starts no pass and changes neither register. A core reset clears
-the counter and ``OVER_COUNT``, so a pass cut short by the reset is never
-copied and ``OVER_COUNT`` reads zero until the first pass after the reset ends.
+A pass that is accepted at the copy edge clears the counter at that edge,
+and the copy still takes the count of the pass that ended. A stalled result
+port delays the end of the pass, and with it the copy, but loses no record, so
+the count still covers all 256 records. A skipped slot still runs its grid
+pass, which is counted as any other. A ``slot_start`` that is ignored starts
+no pass and leaves the count alone, but it raises ``over_limit`` (section 4.5)
+and so sets ``OVER_SEEN``. A core reset clears the counter and
+``OVER_COUNT``, so a pass cut short by the reset is never copied and
+``OVER_COUNT`` reads zero until the first pass after the reset ends.
 
 ``OVER_SEEN`` bit 0 is set at every edge at which ``over_limit`` is high, so it
 is high from the cycle after ``over_limit`` rises, whatever raised the flag. A
