@@ -27,8 +27,7 @@ check::run {
     set path [lindex $paths 0]
     set slack [sta::time_sta_ui [$path slack]]
     lappend worst $slack
-    check::line [format "%-12s %.1f ps, %s to %s" $kind $slack \
-                   [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    check::line [format "%-12s %.1f ps at %s" $kind $slack [get_full_name [$path pin]]]
   }
 
   foreach flag {max min} {
