@@ -132,6 +132,14 @@ mutants, control logic          19 of 20               19 of 20
 The lines and branches not reached are those of release 1.0 in
 ``rpe_regs.sv`` and ``rpe_tracker.sv``, and none lies in the new registers.
 
+Release 1.0 keeps its own checks. On commit ``2e36453``, ``make check-cases
+model-test unit`` found the committed cases equal to the model's (the 1.0
+folders unchanged, ``over_count`` added), passed 44 model tests and 335,446
+unit checks, and elaborated the lane counts as expected. ``make verify
+NUM_CORES=3``, the unchanged 1.0 bench on the 1.0 RTL, passed bench (16 of 16,
+16.9 s of simulation), coverage (99.05 % of lines, 97.82 % of branches) and
+mutants (30 of 30, and 19 of 20 in control logic, mutant 92 again).
+
 The table below gives the simulation time of each run in the final run.
 
 =========================  ==========
