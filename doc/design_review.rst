@@ -377,4 +377,20 @@ that were found in the plan of the ECO and while it was carried out.
      - Each cluster holds two AO22x1 in its place, which form a multiplexer
        with one of the cluster's inverters.
      - spare cell list in the ECO record
+   * - E7
+     - Spare flops in the north-east windows hang at the end of long leaf
+       wires, far from any free-running leaf buffer. They give the latest
+       clock pin (329.2 ps at SS), a clock-pin slew of 57.4 ps at TT against
+       the limit of 60 ps, and widen the window at SS from 51.3 to 63.5 ps.
+     - medium
+     - Open: a clock buffer for each spare cluster, or spare flops only in
+       windows with a free-running leaf nearby.
+     - run ``eco1``: ``clocks`` and the clock-arrival table pass
+   * - E8
+     - A write to ``OVER_SEEN`` that never clears it passed every bench run
+       (mutant 28 of the 1.1 draw).
+     - medium
+     - A bench check that clears the bit while ``over_limit`` stays low and
+       reads zero.
+     - run ``bench11``
 

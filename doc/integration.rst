@@ -290,3 +290,43 @@ Placed standard cells                    89,357, 11,929 um2                     
 Scan shift simulation                    8 chains of 1,259, pass                               pass             measured
 Hand-off views                           LEF and Liberty in ``handoff/`` equal the built ones  ``rebuilt``      measured
 =======================================  ====================================================  ===============  ==========
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the registers ``OVER_COUNT`` and ``OVER_SEEN`` (interface
+specification, sections 9.1 and 9.2) as a functional ECO on the 1.0 layout.
+Ports, pins, outline, supply pins and routing keep-outs are those of 1.0, so
+the top level needs no change beyond new views. The LEF abstract is unchanged
+and is repeated in ``handoff/1.1/``. The Liberty models of 1.1 are in
+``handoff/1.1/`` and differ from those of 1.0 in the clock-tree arcs and the
+area. ``make eco-handoff`` builds the full set into ``build/handoff11/``.
+
+Every 1.0 cell keeps its master and place. The new logic, its tap buffers and
+the hold buffers of the ECO's repair are placed in free sites, and only nets
+whose pins changed were routed again. The release also adds 31 spare-cell
+clusters for a later metal-only change, one in each 40 x 40 um window of the
+core that is not mostly macro. The table below gives one cluster.
+
+====================  =====  ==============================================================
+Cell                  Count  Use
+====================  =====  ==============================================================
+SDFHx1_ASAP7_75t_L    2      scan flop, D tied low, on a free-running leaf and on a chain
+NAND2x1_ASAP7_75t_L   4      inputs tied low
+NOR2x1_ASAP7_75t_L    4      inputs tied low
+INVx1_ASAP7_75t_L     4      inputs tied low
+AOI22x1_ASAP7_75t_L   2      inputs tied low
+AO22x1_ASAP7_75t_L    2      the multiplexer, since the kit's library has no MUX2 cell
+BUFx2_ASAP7_75t_L     2      inputs tied low
+TIELOx1_ASAP7_75t_L   1      drives every tied input of the cluster (net ``spare_*_low``)
+====================  =====  ==============================================================
+
+Cluster ``spare_xIyJ`` lies in window I from the west and J from the south of
+the core, and its cells are named by kind and index (``spare_x3y2_nand_1``).
+Outputs are left open. The spare flops are on the scan chains, so a change
+that uses one must restitch its chain and rewrite the chain file.
+
+The chains hold 1,269 flops each and 1,270 on chain 5, with the new and spare
+flops in their ``clk`` parts. Chain 3 still opens with the ``ring_clk`` flops,
+and in shift mode its scan input is timed against ``ring_clk``.
+

@@ -15,3 +15,19 @@ rpe,setup_slack_ns,0.040409
 rpe,synth_cells,93624
 rpe,timed_endpoints,45632
 rpe,wire_length_um,582569
+rpe_eco,bench_grid_pass_cycles,132152
+rpe_eco,bench_lanes,2
+rpe_eco,cell_area_um2,12020
+rpe_eco,core_area_um2,64044.8
+rpe_eco,die_area_um2,66840.4
+rpe_eco,excepted_endpoints,184
+rpe_eco,exceptions,10
+rpe_eco,grid_pass_overhead_cycles,1080
+rpe_eco,hold_slack_ns,0.00363
+rpe_eco,max_delays_ns,1
+rpe_eco,period_ns,1
+rpe_eco,power_mw,86.4231
+rpe_eco,setup_slack_ns,0.040553
+rpe_eco,synth_cells,93087
+rpe_eco,timed_endpoints,45832
+rpe_eco,wire_length_um,587676

@@ -30,15 +30,9 @@ check::run {
     check::line [format "%-12s %.1f ps at %s" $kind $slack [get_full_name [$path pin]]]
   }
 
-  foreach flag {max min} {
-    sta::with_output_to_variable text {
-      report_checks -path_delay $flag -through $cells -group_path_count 10 -format end
-      report_checks -path_delay $flag -through $cells -fields {slew cap fanout} -digits 1
-    }
-    foreach line [split $text "\n"] {
-      check::line $line
-    }
-  }
+  # Full paths go to the session log beside the report
+  report_checks -path_delay max -through $cells -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -through $cells -fields {slew cap fanout} -digits 1
 
   set least [tcl::mathfunc::min {*}$worst]
   check::finish [expr {$least >= 0}] [format "worst=%.1fps" $least]
