@@ -43,6 +43,8 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``pass4``    ECO and sign-off    +40.4     0         +3.5       --        0    SIGNOFF PASS at release; 11,929 um2
 ``pass5``    make signoff        +40.4     0         +3.5       --        0    SIGNOFF PASS at 747d6ce; repeats pass4
 ``gplfast``  global route        --        0         +15.0      0         --   14.05%; placement without routability mode
+``bench11``  bench and mutants   --        --        --         --        --   16 of 16 on 1.1; 29 of 30, 19 of 20
+``eco1``     1.1 ECO, sign-off   +40.6     0         +3.6       --        0    SIGNOFF PASS (``rpe_eco``); 12,020 um2
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -60,6 +62,9 @@ global routing. Run ``pass4`` is ``make signoff`` from a clean clone of
 parasitics (no setup miss at its 15 ps margin), its routing row OpenSTA on
 extracted wires in the ECO stage before its function-mode repair, and its last row the sign-off
 command's in the release run.
+Run ``eco1`` is release 1.1, an ECO on run ``pass5``'s final database: its
+row is the sign-off command's on the 1.1 database, and its hold figure is the
+shift-mode removal check of the ring reset synchronizer.
 
 The records are:
 
@@ -88,3 +93,9 @@ The records are:
   ``reports/signoff_pass5.txt`` and ``reports/own_checks_pass5.txt``).
 * ``placement_gplfast.rst`` (trial ``gplfast``): ``pass4``'s floorplan placed
   without the routability mode, to global routing.
+* ``bench_1_1.rst`` (run ``bench11``): the bench of release 1.1, its cases,
+  coverage and mutants.
+* ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the
+  gate patch, spare cells, scan, routing, repair, the frozen figures, timing
+  before and after, and sign-off (summaries in ``reports/signoff_eco1.txt``
+  and ``reports/own_checks_eco1.txt``).
