@@ -238,9 +238,11 @@ checkout), whose routed figures are given where they bear on a finding.
        ``ring_clk`` flop, so its shift-mode hold (-10.8 ps at FF before repair)
        is counted from the wrong clock and never repaired by the flow.
      - medium
-     - The ECO's shift session repairs it. Open: time each scan input against
-       the clock of its chain's first flop.
-     - run pass2 and run pass4 ECO shift sessions
+     - The ECO's shift session repairs it. From release 1.1 the shift
+       constraints time ``scan_in[3]`` against ``ring_clk``, the clock of its
+       chain's first flop. The 1.0 constraints stay as they were.
+     - run pass2 and run pass4 ECO shift sessions; run ``eco1`` (``sdc`` and
+       shift-mode slack of the 1.1 configuration)
    * - R24
      - The SRAM lead loop changed 7 stages on every pass and never settled,
        because a BUFx2 stage (16 to 19 ps at SS) is wider than its 4 ps band.

@@ -9,25 +9,31 @@ result port, and an over-limit flag feeds the EIRP limiter. The block is flat
 ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 22 SRAM macros and about 93,600
 standard cells at two evaluator lanes.
 
-![Routed layout, run pass4](runs/layout_route_pass4_small.png)
+Release 1.1 adds two ring registers for the EIRP limiter's firmware:
+`OVER_COUNT`, the number of flagged records of the last complete grid pass,
+and `OVER_SEEN`, a sticky copy of `over_limit` that a write clears. It is a
+functional ECO on the routed 1.0 database, with spare cells for a later
+metal-only change.
 
-**Release 1.0 is commit `747d6ce`, and it is signed off.** Run `pass4`
-(`runs/pass4.rst`) is `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `aa50a94`: synthesis, placement, scan stitching, the
-designed clock distribution, routing, the ECO stage, the hand-off views, the
-sign-off run and the own checks, in 2 h 43 min at twelve threads. Its sign-off
-run failed only `rebuilt`, since the committed Liberty views were still run
-`pass2`'s. The views were renewed from run `pass4` (`9b55530`) and its record
-committed (`747d6ce`). `signoff run signoff/rpe.toml --release` from a clean
-checkout of `747d6ce`, on run `pass4`'s build, then gave **SIGNOFF PASS**
-(`runs/reports/signoff_release.txt`), and every own check passes
-(`runs/reports/own_checks_pass4.txt`). The design files of `747d6ce` are
-those of `aa50a94`. Only the Liberty views, a picture target and records
-differ. Run `pass5`, `make signoff` from a clean checkout of `747d6ce`,
-repeated run `pass4` exactly (the same views, byte for byte) and gave
-**SIGNOFF PASS** with every own check passing
-(`runs/reports/signoff_pass5.txt`). Every figure below comes from run `pass4`
-unless its row names another run.
+![Routed layout of release 1.1, ECO logic in yellow and spare cells in green, run eco1](runs/layout_eco11_small.png)
+
+**Release 1.1** is run `eco1` (`runs/eco1.rst`): `make eco-layout` on run
+`pass5`'s final database, then `signoff run signoff/rpe_eco.toml --record`,
+which gave **SIGNOFF PASS** with the frozen check among its 30 passed checks,
+and the own checks, which all pass (`runs/reports/signoff_eco1.txt`,
+`runs/reports/own_checks_eco1.txt`). Every 1.0 cell keeps its master and
+place: 802 cells were added, none removed, resized or moved, and 602 nets
+were routed again. Run `eco1` started from the working tree, not from a clean
+checkout, and no single `make signoff` has yet run both releases from a clean
+checkout (section "Closed and open").
+
+**Release 1.0 is commit `747d6ce`**, and it is signed off (run `pass4`, with
+the release run `runs/reports/signoff_release.txt`). Its RTL, constraints
+and flow scripts are unchanged, so `make signoff` still rebuilds it exactly:
+run `pass5`, `make signoff` from a clean checkout of `747d6ce`, repeated run
+`pass4` byte for byte and gave SIGNOFF PASS (`runs/pass4.rst`, section 7).
+The 1.1 change lives in `eco/`: the RTL and bench patches, the gate patch and
+the ECO's own flow, constraints and `signoff/rpe_eco.toml`.
 
 ## RTL freeze
 
@@ -45,83 +51,83 @@ synthesized netlist and a 1.6:1 aspect give is fixed with it:
 
 ## Targets and results
 
-Figures name their run; the runs are recorded in `runs/`. The sign-off
-figures are those of the release run on run `pass4`'s final database, and
-`runs/signoff.csv` holds them.
+Figures name their run; the runs are recorded in `runs/`. Release 1.1's
+figures come from run `eco1` and its sign-off run, release 1.0's from run
+`pass4` and its release run, and `runs/signoff.csv` holds both sets
+(`rpe_eco` and `rpe` rows). Measured figures were produced by commit
+`d0a7c0a` (1.1) and `747d6ce` (1.0).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 (`eco1`) | Release 1.0 (`pass4`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`; 30 checks passed, 4 not applicable (nothing to judge); `make signoff` at `747d6ce` passes too | `pass4`, `pass5` |
-| Core clock at SS, placed (ideal clock) | 1.0 GHz | WNS +68.9 ps, TNS 0 | `pass4` |
-| Setup and hold after the clock tree (placement parasitics, both corners) | no negative slack | setup +29.6 ps, hold +11.3 ps; 4,678 hold buffers | `pass4` |
-| Global routing, with repair | no overflow, slack met | 0 overflow, 14.08%; no setup miss at the 15 ps margin, hold +15.0 ps on global-route parasitics | `pass4` |
-| Detailed routing | no marker | 0 markers after 7 iterations; 582.5 mm, 895,836 vias | `pass4` |
-| Routed timing before the ECO (OpenSTA, extracted) | no negative slack | `func` setup +40.5 ps, hold +1.8 ps; `shift` hold -61.2 ps | `pass4` |
-| Setup slack, sign-off, all modes and corners | at least 0 | +40.4 ps (`func`, SS) | `pass4` |
-| Hold slack, sign-off, all modes and corners | at least 0 | +5.3 ps (FF); removal +3.5 ps (`shift`, FF) | `pass4` |
-| Port registers near the mean clock arrival | within 50 ps | 25.3 ps | `pass4` |
-| Clock-pin slew at TT | at most 60 ps | 27.3 ps | `pass4` |
-| Clock insertion delay (own table, routed) | at most 350 ps | 316.9 ps SS, 220.4 ps FF | `pass4` |
-| Skew window, flops and SRAM pins (own table, routed) | at most 80 ps | 51.3 ps SS, 40.4 ps FF; SRAM leads 6.5 to 29.2 ps at SS | `pass4` |
-| `ring_clk` against `clk` (flop means) | within 15 ps at FF | 197.6 against 202.5 ps at FF (322.0 against 294.8 ps at SS) | `pass4` |
-| Static IR drop | at most 2% per rail | 1.40% (9.8 mV) at 86.3 mW | `pass4` |
-| Routing rules (sign-off `routing`) | no marker | pass | `pass4` |
-| DRC deck beyond the stock rules | no marker | 0 (139 of 693 windows; 57,743 stock markers not judged) | `pass4` |
-| LVS | every pin on its net | pass | `pass4` |
-| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 | `pass4` |
-| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate) | `pass4` |
-| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 393 M7 shapes | `pass4` |
-| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (1,080 over 131,072) | `pass4` |
-| Evaluator lanes | 2 to 8 | 2 | `trial`, `lanes2` |
-| Cells, planned about 93,600 at two lanes, the smallest count, because the arithmetic came out larger than the first estimate (run `trial`) | 2, 4 or 8 lanes, nearest the first estimate of 50,000 cells (sign-off limit 150,000) | 93,624 at synthesis, 89,357 placed standard cells in the final database | `pass4` |
-| Utilization and aspect | 52%, 1.6:1 | 52.00% at synthesis, 53.66% routed; 1.6000 | `pass4` |
-| Scan chains | 8 of equal length, shift simulated | 8 of 1,259 flops, one lockup latch; shift passes on the final netlist | `pass4` |
-| Hold buffers | under 10% of cell area | 2.97% | `pass4` |
-| SLVT share | at most 25% of cells | 16.17% of cells | `pass4` |
-| Bench on RTL | every run passes | 16 of 16 items | `pass4` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | `pass4` |
-| Mutants | 85% of 30, 70% of 20 in control | 100% of the draw, 95% of the control draw | `pass4` |
-| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items | `pass4` |
-| Equivalence, RTL match, structure, crossings | pass | pass | `pass4` |
-| Four-state simulation | no control output unknown after reset | pass; self-test catches both damaged copies | `pass4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`rpe_eco`), 30 passed, 4 with nothing to judge | SIGNOFF PASS with `--release` |
+| Frozen 1.0 layout | no 1.0 cell moved, removed or resized | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
+| Function of 1.1 | equal to the 1.1 RTL | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
+| Setup slack, all modes and corners | at least 0 | +40.6 ps (`func`, SS) | +40.4 ps |
+| Hold slack, all modes and corners | at least 0 | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
+| Worst paths through the new logic | at least 0 | setup +98.8 ps, hold +16.2 ps (`make eco-paths`) | -- |
+| Port registers near the mean clock arrival | within 50 ps | 25.4 ps | 25.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 57.4 ps (a spare flop) | 27.3 ps |
+| Clock insertion delay (own table, routed) | at most 350 ps | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
+| Skew window, flops and SRAM pins (own table) | at most 80 ps | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
+| Static IR drop | at most 2% per rail | 1.40% (9.8 mV) at 86.4 mW | 1.40% (9.8 mV) at 86.3 mW |
+| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass | pass |
+| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
+| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
+| Scan chains | 8 of equal length, shift simulated | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
+| Spare cells | about one cluster per 40 x 40 um | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
+| Hold buffers | under 10% of cell area | 2.96% | 2.97% |
+| SLVT share | at most 25% of cells | 16.03% | 16.17% |
+| Utilization and aspect | 52%, 1.6:1 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
+| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
+| Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 93,087 (1.1 RTL) | 93,624 |
+| Bench on RTL | every run passes | 16 of 16 items | 16 of 16 |
+| Coverage | 90% of lines and branches | 98.9% of lines, 97.7% of branches | 99.1%, 97.8% |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items | 24 of 24 |
+| Four-state simulation | no control output unknown after reset | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
+| Power at the workload | figure | 86.4 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
 
 ## Closed and open
 
-Closed:
+Closed in release 1.1:
 
-* specification, interface, review table and integration notes (`doc/`),
-  model, cases, RTL of every unit with all 22 SRAMs, and the bench (16 of 16,
-  99.1% of lines, 97.8% of branches, 30 of 30 mutants of the draw);
-* RTL freeze at `e14fa1a`, with the outline above;
-* the power grid, with M6 under M8 straps of its own net (run `grid_pass2`);
-* the clock distribution of the specification's clocking section: root at
-  the pin, spine, channel drivers, island drivers and clock-gate copies,
-  leaf trees, measured balance stages, SRAM leads and `ring_clk` matched at
-  FF, with the review's fixes (`doc/design_review.rst`, R21 to R32);
-* timing repair after the tree and after global routing at both corners;
-* the ECO stage, which extracts in a session of its own and routes only the
-  changed nets;
-* hand-off views (`make handoff`): GDS, netlist, LEF abstract, Liberty at SS
-  and FF, SPEF and SDC; the LEF and Liberty in `handoff/` from run `pass4`;
-  the clock-arrival table `runs/clock_arrival_pass4.rpt`;
-* `make signoff` from a clean checkout (runs `pass4` and `pass5`) and
-  release 1.0, with SIGNOFF PASS and every own check.
+* the registers in the specification and interface specification, with the
+  review's rows E1 to E8 (`doc/design_review.rst`, section 4) and the
+  integration notes' section 10;
+* the RTL and bench patches in `eco/`, the model and a case of their own;
+  the 1.1 bench passes 16 of 16 items with 98.9% of lines and 97.7% of
+  branches (run `eco1`'s sign-off run);
+* the gate patch, written against the synthesized 1.1 structure and proved by
+  `equiv` and `rtl`; placement of only the new cells with every 1.0 cell
+  locked; new and spare flops on the chains within one flop of each other;
+  new sinks on the leaf of their group; routing of only the changed nets;
+  repair by inserted buffers (32 hold buffers at FF);
+* 31 spare clusters, tied and on the chains;
+* `signoff/rpe_eco.toml` with its `[frozen]` table, own views in
+  `handoff/1.1/`, its rows in `runs/signoff.csv`, and SIGNOFF PASS on run
+  `eco1` with every own check;
+* R23: the 1.1 shift constraints time `scan_in[3]` against `ring_clk`;
+* the better test for mutant 92: the lane clock unit test
+  (`tests/unit/lane_clock.sh`), which catches it on a damaged copy; the
+  sign-off draw still counts it, since it runs only the top-level bench.
+
+Release 1.0 stays as `runs/pass4.rst` and the integration notes give it:
+signed off, rebuilt exactly by `make signoff`.
 
 Open:
 
-* review findings still open: R21 (a faster slowest branch), R23 (scan inputs
-  timed against the clock of their chain's first flop), R27 and R28 (branch
-  balance at both corners and on global-route parasitics), R29 (stage
-  placement);
-* CI runs the tests and the flow through placement side by side in about
-  64 minutes (the last CI run took 3,837 s), above the 20-minute aim;
-  global placement alone takes 19 minutes at twelve threads, about half of
-  its CPU time in 28 routability loops whose congestion estimate the global
-  router does not share (`runs/pass4.rst`, section 5). Trial `gplfast` placed
-  without them in half the CPU time, still with no overflow at global routing
-  (`runs/placement_gplfast.rst`), but has not been routed and signed off;
-* one mutant of the control draw survives (a lane clock-gate enable, which
-  changes only power; `runs/bench_mutants.rst`);
+* one `make signoff` from a clean checkout that rebuilds 1.0 and signs off
+  both releases has not run; run `eco1` started from run `pass5`'s database
+  in the working tree, and `signoff run signoff/rpe_eco.toml --release` has
+  not run;
+* mutant 28 of the 1.1 draw (a write to `OVER_SEEN` that never clears it)
+  survives run `eco1`'s sign-off run, within the bars (29 of 30);
+* review finding E7: spare flops at the end of long leaf wires raise the
+  clock-pin slew to 57.4 ps at TT against 60 ps and widen the window at SS
+  from 51.3 to 63.5 ps;
+* review findings R21, R27, R28 and R29 of the clock distribution;
+* CI above its 20-minute aim: the last landing's CI took 1,586 s, and 1.1
+  adds the patched bench, coverage and mutants to its test branch;
 * the limits of what was run: no antenna rules in the kit, no device-level
   LVS, SRAM views that are typical only, the DRC deck on a sample of windows
   (`doc/integration.rst`, section 8).
@@ -139,7 +145,8 @@ It runs two branches side by side. One regenerates and compares the cases, runs 
 tests, the lane-count elaboration test and the lane clock-gate test with its
 self-test, runs the four-state simulation with
 its self-test, runs `signoff run signoff/rpe.toml --only
-lock,design,bench,coverage,mutants`; the other takes the flow through placement with the
+lock,design,bench,coverage,mutants` and the same on the patched 1.1 sources
+with `signoff/rpe_eco.toml`; the other takes the flow through placement with the
 scan chains stitched, checks the floorplan and scan targets, and runs
 `signoff run --early` on the placed database.
 
@@ -162,3 +169,15 @@ clock-picture CLOCK_RUN=NAME` the clock-tree picture. Other targets are `make be
 `make place`, `make cts`, `make route`, `make finish`, `make eco`, `make check-floorplan`,
 `make early` and `make picture`. `build/` holds every result and may be a link
 to a cache folder.
+
+`make signoff` then goes on to release 1.1 (`make eco-signoff`): it applies
+the patches (`make eco-source`), synthesizes the 1.1 RTL (`make eco-synth`),
+runs the ECO's three sessions on the 1.0 final database (`make eco-layout`,
+about an hour at twelve threads), builds the 1.1 views into
+`build/handoff11/` (`make eco-handoff`; `make eco-handoff-update` renews
+`handoff/1.1/`), runs `signoff run signoff/rpe_eco.toml`, the own checks on
+the 1.1 database (`make eco-own-checks`) and the worst-path report through the
+new logic (`make eco-paths`). `make eco-verify` runs the 1.1 bench, coverage
+and mutants alone, and `make eco-picture` draws `runs/layout_eco11.png`. To
+rebuild release 1.0 alone, run `make eco handoff full-signoff own-checks`
+(the 1.0 part of `make signoff`) at any commit, or check out `747d6ce`.
