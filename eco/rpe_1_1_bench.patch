@@ -113,7 +113,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
      #(limit_us * 1000.0 * period_ns);
 --- /dev/null
 +++ b/tb/rpe_tb_over.svh
-@@ -0,0 +1,401 @@
+@@ -0,0 +1,427 @@
 +// ---------------------------------------------------------------------------
 +// rpe_tb_over.svh    Over-limit status registers and end-of-pass probe
 +// ---------------------------------------------------------------------------
@@ -297,6 +297,30 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +      over_check(address, data, id);
 +  endtask
 +
++  // Only for a gap in which OVER_SEEN is set and over_limit has fallen.
++  // Nothing raises the flag again before the next slot_start, so the clear
++  // must take and no read is excused as meeting a rise.
++  int          steady_clear_slot = -1;
++
++  task automatic steady_clear();
++    int          first;
++    logic [31:0] data;
++    first = clock_count;
++    if (over_limit !== 1'b0)
++      fail("bench set-up: over_limit high in the gap of the OVER_SEEN clear check");
++
++    over_read(REG_OVER_SEEN, data);
++    if (data !== 32'd1)
++      fail($sformatf("OVER_SEEN read %08h after slot %0d, 1 expected", data, pass_slot));
++    reg_write_now(REG_OVER_SEEN, next_random(random_script));
++    over_read(REG_OVER_SEEN, data);
++    if (data !== 32'd0)
++      fail($sformatf("OVER_SEEN read %08h after a clear with over_limit low, 0 expected", data));
++
++    if (any_high(first, clock_count))
++      fail("bench set-up: over_limit rose during the OVER_SEEN clear check");
++  endtask
++
 +  // =========================================================================
 +  // Access server
 +  // =========================================================================
@@ -362,6 +386,8 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +          reg_write_now(REG_OVER_SEEN, over_value);
 +        OVER_QUIET: begin
 +          over_read(REG_OVER_COUNT, data);
++          if (pass_slot == steady_clear_slot)
++            steady_clear();
 +          over_read(REG_OVER_SEEN, data);
 +          reg_write_now(REG_OVER_SEEN, next_random(random_script));
 +          over_read(REG_OVER_SEEN, data);
@@ -804,7 +830,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
      quiet_check();
      play_case_slots(1, case_slots - 1);
      final_check();
-@@ -210,6 +246,7 @@
+@@ -210,10 +246,16 @@
          stall_chance  = 20000;
        end
      endcase
@@ -812,7 +838,16 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
      power_up();
      load_case(name);
      write_first_config();
-@@ -398,16 +435,33 @@
+     final_slot = (last < case_slots) ? last : case_slots - 1;
++
++    // the last pass of average has no flagged record and lowers over_limit
++    if (name == "average")
++      steady_clear_slot = final_slot;
++
+     if (opening) begin
+       play_case_slots(0, final_slot - 1);
+       play_last_slot_opening(final_slot, 48);
+@@ -398,16 +440,33 @@
      core_cycles(20000);
      ready_hold = 0;
      core_cycles(200);
@@ -846,7 +881,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
    endtask
  
    // =========================================================================
-@@ -614,13 +668,15 @@
+@@ -614,13 +673,15 @@
    endtask
  
    task automatic ring_unlisted();
@@ -865,7 +900,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
      reg_write(REG_ID, 32'h0);
      reg_expect(REG_ID, ID_VALUE);
      reg_write(REG_STATUS, 32'hFFFFFFFF);
-@@ -849,18 +905,35 @@
+@@ -849,18 +910,35 @@
      reg_expect(REG_NODE_STATUS, 32'd0);
      check_registers();
  
@@ -905,7 +940,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
  
      note("core reset alone in the pass");
      core_reset_pulse(0);
-@@ -869,6 +942,11 @@
+@@ -869,6 +947,11 @@
      reg_write(REG_NODE_STATUS, 32'd1);
      until_core_edge(INIT_EDGE + 10);
      check_registers();
@@ -917,7 +952,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
  
      note("core reset in each cycle of a ring-to-core transfer");
      for (offset = -12; offset <= 100; offset += (offset < 24) ? 1 : 4)
-@@ -888,4 +966,14 @@
+@@ -888,4 +971,14 @@
      reg_write(REG_THRESHOLD_HIGH, 32'h0123_4567);
      reg_write(REG_CONTROL, 32'h0000_00F3);
      check_registers();
