@@ -228,10 +228,10 @@ eco-handoff-update: eco-handoff
 	mkdir -p handoff/1.1
 	cp build/handoff11/rpe.lef build/handoff11/rpe_slow.lib build/handoff11/rpe_fast.lib handoff/1.1/
 
-eco-full-signoff:
+eco-full-signoff: eco-source
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eco11
 
-eco-own-checks:
+eco-own-checks: eco-source
 	RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl bash tests/own/run.sh $(ECO_FINAL) build/own11
 
 # Worst paths through the new logic in both modes at SS and FF

@@ -111,7 +111,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
        default:        limit_us = 100.0;
      endcase
      #(limit_us * 1000.0 * period_ns);
---- /dev/null
+--- a/tb/rpe_tb_over.svh
 +++ b/tb/rpe_tb_over.svh
 @@ -0,0 +1,427 @@
 +// ---------------------------------------------------------------------------
@@ -770,7 +770,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
    task automatic write_slot_config(input int slot);
 --- a/tb/rpe_tb_runs.svh
 +++ b/tb/rpe_tb_runs.svh
-@@ -12,12 +12,46 @@
+@@ -12,12 +12,45 @@
        fail($sformatf("%s read %08h, expected %08h in bits %08h", register_name(address), data, expected & mask, mask));
    endtask
  
@@ -799,25 +799,24 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +    return count;
 +  endfunction
 +
-+  // Every clock gate opens and the reset synchronizers pass rst_n through,
-+  // with rst_n high and no pass running.
++  // The reset synchronizers pass rst_n through, with rst_n high and no pass
++  // running. scan_en stays low: on a netlist it shifts every scan flop, which
++  // the specification lets overwrite both registers.
 +  task automatic scan_hold(input int cycles);
 +    @(negedge clk);
 +    scan_mode = 1'b1;
-+    scan_en   = 1'b1;
 +    scan_in   = next_random(random_script)[7:0];
 +    core_cycles(cycles / 2);
 +    over_expect(REG_OVER_COUNT);
 +    over_expect(REG_OVER_SEEN);
 +    core_cycles(cycles / 2);
 +    scan_mode = 1'b0;
-+    scan_en   = 1'b0;
 +    scan_in   = 8'h00;
 +    core_cycles(8);
    endtask
  
    task automatic final_check();
-@@ -118,10 +152,12 @@
+@@ -118,10 +151,12 @@
      power_up();
      load_case("workload");
      write_first_config();
@@ -830,7 +829,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
      quiet_check();
      play_case_slots(1, case_slots - 1);
      final_check();
-@@ -210,10 +246,16 @@
+@@ -210,10 +245,16 @@
          stall_chance  = 20000;
        end
      endcase
@@ -847,7 +846,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
      if (opening) begin
        play_case_slots(0, final_slot - 1);
        play_last_slot_opening(final_slot, 48);
-@@ -398,16 +440,33 @@
+@@ -398,16 +439,33 @@
      core_cycles(20000);
      ready_hold = 0;
      core_cycles(200);
@@ -881,7 +880,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
    endtask
  
    // =========================================================================
-@@ -614,13 +673,15 @@
+@@ -614,13 +672,15 @@
    endtask
  
    task automatic ring_unlisted();
@@ -900,7 +899,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
      reg_write(REG_ID, 32'h0);
      reg_expect(REG_ID, ID_VALUE);
      reg_write(REG_STATUS, 32'hFFFFFFFF);
-@@ -849,18 +910,35 @@
+@@ -849,18 +909,35 @@
      reg_expect(REG_NODE_STATUS, 32'd0);
      check_registers();
  
@@ -913,7 +912,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
 +    over_write_count(32'd0);
 +    over_expect_value(REG_OVER_COUNT, 256);
 +
-+    note("scan_mode and scan_en held high between passes");
++    note("scan_mode held high between passes");
 +    scan_hold(400);
 +    over_expect_value(REG_OVER_COUNT, 256);
 +    over_expect_value(REG_OVER_SEEN, 1);
@@ -940,7 +939,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
  
      note("core reset alone in the pass");
      core_reset_pulse(0);
-@@ -869,6 +947,11 @@
+@@ -869,6 +946,11 @@
      reg_write(REG_NODE_STATUS, 32'd1);
      until_core_edge(INIT_EDGE + 10);
      check_registers();
@@ -952,7 +951,7 @@ Applied with patch -p1 to a copy of tb/ by make eco-source.
  
      note("core reset in each cycle of a ring-to-core transfer");
      for (offset = -12; offset <= 100; offset += (offset < 24) ? 1 : 4)
-@@ -888,4 +971,14 @@
+@@ -888,4 +970,14 @@
      reg_write(REG_THRESHOLD_HIGH, 32'h0123_4567);
      reg_write(REG_CONTROL, 32'h0000_00F3);
      check_registers();

@@ -201,11 +201,35 @@ The mutant run of that sign-off left mutant 28 (a write to ``OVER_SEEN`` that
 never clears it) alive in the main draw, at 29 of 30. The bars hold, and the
 bench record gives the test that answers it.
 
-8. Not covered
+8. Repeat from a clean checkout: run ``eco2``
+=============================================
+
+Run ``eco2`` repeated the ECO from a clean clone of commit ``e72f423``, on the
+1.0 final database of run ``pass6`` (``make signoff`` from a clean clone of
+``f830c8e``, which equals run ``pass5`` byte for byte; ``pass6.rst``):
+``make eco-synth`` and ``make eco-layout`` at twelve threads (58 min), then
+``make eco-handoff``, ``signoff run signoff/rpe_eco.toml --release``, ``make
+eco-own-checks`` and ``make eco-paths``. The table below compares it with run
+``eco1``.
+
+===========================================  ==================================================
+Item                                         Result
+===========================================  ==================================================
+Router passes and ECO lines                  the same as in run ``eco1``
+Final netlist, final DEF, chain file         byte-equal to run ``eco1``'s
+LEF and Liberty of ``make eco-handoff``      byte-equal to ``handoff/1.1/``
+Own checks                                   every check passes, with run ``eco1``'s figures
+                                             (``reports/own_checks_eco2.txt``)
+Worst paths through the new logic            the same as in run ``eco1``
+Release run                                  @@RELEASE@@
+===========================================  ==================================================
+
+9. Not covered
 ==============
 
-Run ``eco1`` started from run ``pass5``'s database in the working tree, not
-from a clean checkout, and ``make signoff`` has not yet run both releases in
-one go. The limits of the 1.0 sign-off (no antenna rules, no device-level
+Runs ``eco1`` and ``eco2`` ran the 1.1 part of ``make signoff`` on its own,
+after the 1.0 part had run (``eco2`` from a clean clone, on run ``pass6``'s
+build). No single ``make signoff`` invocation has run both releases from an
+empty build. The limits of the 1.0 sign-off (no antenna rules, no device-level
 LVS, typical-only SRAM views, the DRC deck on a sample of windows) hold for
 1.1 unchanged.
