@@ -395,4 +395,13 @@ that were found in the plan of the ECO and while it was carried out.
      - A bench check that clears the bit while ``over_limit`` stays low and
        reads zero.
      - run ``bench11``
+   * - E9
+     - The bench held ``scan_en`` high between passes to show that the new
+       registers keep their values. On the netlist that shifts every scan
+       flop, and gate simulation failed (``dpd_gnt`` rose with ``dpd_req``
+       low).
+     - medium
+     - The bench holds ``scan_mode`` alone. A shift may overwrite both
+       registers, as the specification states.
+     - run ``eco2``: ``gatesim`` 24 of 24
 

@@ -45,6 +45,8 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``gplfast``  global route        --        0         +15.0      0         --   14.05%; placement without routability mode
 ``bench11``  bench and mutants   --        --        --         --        --   16 of 16 on 1.1; 29 of 30, 19 of 20
 ``eco1``     1.1 ECO, sign-off   +40.6     0         +3.6       --        0    SIGNOFF PASS (``rpe_eco``); 12,020 um2
+``pass6``    make signoff, 1.0   +40.4     0         +3.5       --        0    equals ``pass5`` byte for byte
+``eco2``     1.1 release run     +40.6     0         +3.6       --        0    30 passed, ``gatesim`` failed; equals ``eco1``
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -65,6 +67,10 @@ command's in the release run.
 Run ``eco1`` is release 1.1, an ECO on run ``pass5``'s final database: its
 row is the sign-off command's on the 1.1 database, and its hold figure is the
 shift-mode removal check of the ring reset synchronizer.
+Run ``eco1``'s sign-off run built the 1.0 bench beside the 1.1 RTL. Run
+``pass6`` is ``make signoff`` from a clean clone, and run ``eco2`` the 1.1
+part from a clean clone on ``pass6``'s build, whose release run was the first
+with the 1.1 bench.
 
 The records are:
 
@@ -98,4 +104,8 @@ The records are:
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the
   gate patch, spare cells, scan, routing, repair, the frozen figures, timing
   before and after, and sign-off (summaries in ``reports/signoff_eco1.txt``
-  and ``reports/own_checks_eco1.txt``).
+  and ``reports/own_checks_eco1.txt``), and its repeat from a clean clone,
+  run ``eco2`` (``reports/signoff_eco2_release.txt``,
+  ``reports/signoff_eco2_gatesim.txt``, ``reports/own_checks_eco2.txt``).
+* ``pass6.rst``: ``make signoff`` of release 1.0 from a clean clone, equal to
+  run ``pass5``.

@@ -197,9 +197,14 @@ table (329.2 ps and 63.5 ps at SS, 228.4 ps and 48.3 ps at FF), the hold-buffer
 share (2.96%), the SLVT share (16.03%), utilization, the M7 reservation and the
 floorplan check with the new chain lengths.
 
-The mutant run of that sign-off left mutant 28 (a write to ``OVER_SEEN`` that
-never clears it) alive in the main draw, at 29 of 30. The bars hold, and the
-bench record gives the test that answers it.
+That sign-off run did not judge the 1.1 bench. ``make eco-full-signoff`` did
+not lay out the patched sources first, and the source copy under
+``build/eco11/src/`` held the 1.1 RTL beside the 1.0 bench, copied before the
+bench patch existed. Its ``bench``, ``coverage``, ``mutants`` and ``gatesim``
+figures are therefore those of the 1.0 bench on the 1.1 RTL, which never
+reads the new registers, and mutant 28 (a write to ``OVER_SEEN`` that never
+clears it) survived for that reason (29 of 30). The target now depends on
+``make eco-source``. The 1.1 bench catches mutant 28 (run ``bench11``).
 
 8. Repeat from a clean checkout: run ``eco2``
 =============================================
@@ -221,8 +226,28 @@ LEF and Liberty of ``make eco-handoff``      byte-equal to ``handoff/1.1/``
 Own checks                                   every check passes, with run ``eco1``'s figures
                                              (``reports/own_checks_eco2.txt``)
 Worst paths through the new logic            the same as in run ``eco1``
-Release run                                  @@RELEASE@@
+Release run                                  SIGNOFF FAIL: 30 checks passed, ``gatesim``
+                                             failed on one run (below)
 ===========================================  ==================================================
+
+The release run was the first sign-off run with the 1.1 bench, and its
+``gatesim`` failed one run on the final netlist at every start::
+
+   FAIL  gatesim      23 of 24 items passed, 1350 s
+         fail final/test=resets,seed=11: fails from seed1, seed2, seed3, ones:
+         BENCH FAIL 146729.500 ns core edge 146636: dpd_gnt rose with dpd_req low,
+         after: NOTE 146727.730 ns core edge 146634: scan_mode and scan_en held
+         high between passes
+
+The bench held ``scan_en`` high between passes to show that the new
+registers keep their values. In RTL that only opens the clock gates, but on
+the netlist it shifts every scan flop, which the specification lets
+overwrite both registers, and the design state with them. The bench now holds
+``scan_mode`` alone (commit ``ef7aecd``). On run ``eco2``'s build,
+``signoff run signoff/rpe_eco.toml --only lock,design,bench,gatesim`` then
+passed 16 of 16 bench items and 24 of 24 gate-simulation items
+(``reports/signoff_eco2_gatesim.txt``). The full release run must be repeated
+on that bench (``reports/signoff_eco2_release.txt`` holds the failed one).
 
 9. Not covered
 ==============
