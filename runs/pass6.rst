@@ -49,3 +49,14 @@ The ECO stage printed the same lines as in run ``pass5``::
 
 The GDS was compared with its BGNLIB and BGNSTR records' dates cleared, and
 the two SHA-256 digests were equal.
+
+3. Sign-off
+===========
+
+The own checks of run ``pass6`` all pass, with run ``pass5``'s figures
+(insertion 316.9 ps and window 51.3 ps at SS, 220.4 ps and 40.4 ps at FF,
+chains of 1,259). Its sign-off run of ``signoff/rpe.toml`` was ended by the
+kernel's out-of-memory handling (``make[1]: *** [Makefile:90: full-signoff]
+Killed``) after ``design`` had passed, while the 1.1 runs held most of the
+memory. ``make full-signoff NUM_CORES=6`` then ran again in the same clone on
+its own build.

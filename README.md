@@ -133,7 +133,7 @@ Open:
   `eco2` on its build, from clean clones;
 * the sign-off run of `rpe` in run `pass6` was ended by the kernel's
   out-of-memory handling while 1.1 runs shared the machine, and ran again
-  on its own (@@PASS6@@);
+  on its own after the run (result in `runs/pass6.rst`, section 3);
 * review finding E7: spare flops at the end of long leaf wires raise the
   clock-pin slew to 57.4 ps at TT against 60 ps and widen the window at SS
   from 51.3 to 63.5 ps;
