@@ -46,7 +46,7 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``bench11``  bench and mutants   --        --        --         --        --   16 of 16 on 1.1; 29 of 30, 19 of 20
 ``eco1``     1.1 ECO, sign-off   +40.6     0         +3.6       --        0    SIGNOFF PASS (``rpe_eco``); 12,020 um2
 ``pass6``    make signoff, 1.0   +40.4     0         +3.5       --        0    equals ``pass5`` byte for byte
-``eco2``     1.1 release run     +40.6     0         +3.6       --        0    30 passed, ``gatesim`` failed; equals ``eco1``
+``eco2``     1.1 release run     +40.6     0         +3.6       --        0    SIGNOFF PASS at ``ef7aecd``; equals ``eco1``
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other

@@ -226,8 +226,10 @@ LEF and Liberty of ``make eco-handoff``      byte-equal to ``handoff/1.1/``
 Own checks                                   every check passes, with run ``eco1``'s figures
                                              (``reports/own_checks_eco2.txt``)
 Worst paths through the new logic            the same as in run ``eco1``
-Release run                                  SIGNOFF FAIL: 30 checks passed, ``gatesim``
+Release run on ``e72f423``                   SIGNOFF FAIL: 30 checks passed, ``gatesim``
                                              failed on one run (below)
+Release run on ``ef7aecd``                   SIGNOFF PASS: 31 passed, 3 with nothing to
+                                             judge
 ===========================================  ==================================================
 
 The release run was the first sign-off run with the 1.1 bench, and its
@@ -246,8 +248,14 @@ overwrite both registers, and the design state with them. The bench now holds
 ``scan_mode`` alone (commit ``ef7aecd``). On run ``eco2``'s build,
 ``signoff run signoff/rpe_eco.toml --only lock,design,bench,gatesim`` then
 passed 16 of 16 bench items and 24 of 24 gate-simulation items
-(``reports/signoff_eco2_gatesim.txt``). The full release run must be repeated
-on that bench (``reports/signoff_eco2_release.txt`` holds the failed one).
+(``reports/signoff_eco2_gatesim.txt``). The release run on the same build and
+that bench gave SIGNOFF PASS, 31 passed and 3 with nothing to judge, with
+mutant 92 the only survivor (``reports/signoff_eco2_release.txt``)::
+
+   PASS  gatesim      24 of 24 items passed, 1042 s
+   PASS  mutants      2 of 2 items passed, 1370 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rpe_eco: 31 passed; not applicable: antenna, levels, faults
 
 9. Not covered
 ==============

@@ -17,21 +17,18 @@ metal-only change.
 
 ![Routed layout of release 1.1, ECO logic in yellow and spare cells in green, run eco1](runs/layout_eco11_small.png)
 
-**Release 1.1 is built but not yet signed off.** Run `eco2` (`runs/eco1.rst`,
-section 8) is the 1.1 part of `make signoff` from a clean clone of `e72f423`
-on the 1.0 database of run `pass6`: its layout equals that of run `eco1` byte
-for byte, every own check passes, and `signoff run signoff/rpe_eco.toml
---release` passed 30 checks, with the frozen check among them, and failed
-`gatesim` on one bench run. That run held `scan_en` high, which on the
-netlist shifts every scan flop. The bench was corrected in `ef7aecd`, and on run `eco2`'s build
-`signoff run signoff/rpe_eco.toml --only lock,design,bench,gatesim` then
-passed 16 of 16 bench items and 24 of 24 gate-simulation items
-(`runs/reports/signoff_eco2_gatesim.txt`). The full release run has to be
-repeated on that bench.
-The earlier run `eco1` gave SIGNOFF PASS, but with the 1.0 bench
-(`runs/eco1.rst`, section 7). Every 1.0 cell keeps its master and place: 802
-cells were added, none removed, resized or moved, and 602 nets were routed
-again.
+**Release 1.1 is signed off on run `eco2`, commit `ef7aecd`.** Run `eco2`
+(`runs/eco1.rst`, section 8) is the 1.1 part of `make signoff` from a clean
+clone, on the 1.0 database of run `pass6`; its layout equals that of run
+`eco1` byte for byte, and every own check passes. `signoff run
+signoff/rpe_eco.toml --release` on the bench of `ef7aecd` gave **SIGNOFF
+PASS**, 31 passed with the frozen check among them, 3 with nothing to judge
+(`runs/reports/signoff_eco2_release.txt`). The first release run, on the
+bench of `e72f423`, had failed `gatesim`, because that bench held `scan_en`
+high between passes, which on the netlist shifts every scan flop. Run `eco1`'s
+earlier SIGNOFF PASS was with the 1.0 bench (`runs/eco1.rst`, section 7).
+Every 1.0 cell keeps its master and place: 802 cells were added, none
+removed, resized or moved, and 602 nets were routed again.
 
 **Release 1.0 is commit `747d6ce`**, and it is signed off (run `pass4`, with
 the release run `runs/reports/signoff_release.txt`). Its RTL, constraints
@@ -59,14 +56,15 @@ synthesized netlist and a 1.6:1 aspect give is fixed with it:
 
 Figures name their run; the runs are recorded in `runs/`. Release 1.1's
 layout figures come from run `eco1` and its sign-off run, which run `eco2`
-repeats exactly, its bench figures from run `bench11`, release 1.0's from run
+repeats exactly, its sign-off and bench figures from run `eco2`'s release
+run at `ef7aecd`, release 1.0's from run
 `pass4` and its release run, and `runs/signoff.csv` holds both sets
-(`rpe_eco` and `rpe` rows). Measured figures were produced by commit
-`d0a7c0a` (1.1) and `747d6ce` (1.0).
+(`rpe_eco` and `rpe` rows). Measured figures were produced by commits
+`d0a7c0a` and `ef7aecd` (1.1) and `747d6ce` (1.0).
 
 | Target | Specification | Release 1.1 (`eco1`) | Release 1.0 (`pass4`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not yet: release run of `eco2` 30 passed, `gatesim` failed on a bench fault since corrected (`eco1`: SIGNOFF PASS with the 1.0 bench) | SIGNOFF PASS with `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on `ef7aecd`, 31 passed, 3 with nothing to judge (`eco2`) | SIGNOFF PASS with `--release` |
 | Frozen 1.0 layout | no 1.0 cell moved, removed or resized | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
 | Function of 1.1 | equal to the 1.1 RTL | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
 | Setup slack, all modes and corners | at least 0 | +40.6 ps (`func`, SS) | +40.4 ps |
@@ -87,10 +85,10 @@ repeats exactly, its bench figures from run `bench11`, release 1.0's from run
 | Utilization and aspect | 52%, 1.6:1 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
 | Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
 | Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 93,087 (1.1 RTL) | 93,624 |
-| Bench on RTL | every run passes | 16 of 16 items (`ef7aecd`, run `eco2`) | 16 of 16 |
-| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (run `bench11`) | 99.1%, 97.8% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (run `bench11`) | 30 of 30, 19 of 20 |
-| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (`ef7aecd`, run `eco2`) | 24 of 24 |
+| Bench on RTL | every run passes | 16 of 16 items (`eco2` release run) | 16 of 16 |
+| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (`eco2` release run) | 99.1%, 97.8% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (`eco2` release run) | 30 of 30, 19 of 20 |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (`eco2` release run) | 24 of 24 |
 | Four-state simulation | no control output unknown after reset | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
 | Power at the workload | figure | 86.4 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
 
@@ -111,8 +109,9 @@ Closed in release 1.1:
   repair by inserted buffers (32 hold buffers at FF);
 * 31 spare clusters, tied and on the chains;
 * `signoff/rpe_eco.toml` with its `[frozen]` table, own views in
-  `handoff/1.1/` and its rows in `runs/signoff.csv` (run `eco1`); every own
-  check passes on the 1.1 database (runs `eco1` and `eco2`);
+  `handoff/1.1/` and its rows in `runs/signoff.csv` (run `eco1`); SIGNOFF
+  PASS with `--release` on run `eco2` at `ef7aecd`, and every own check on
+  the 1.1 database (runs `eco1` and `eco2`);
 * the 1.0 rebuild: run `pass6`, `make signoff` from a clean clone, equals run
   `pass5` byte for byte in its netlist, DEF and views (`runs/pass6.rst`);
 * R23: the 1.1 shift constraints time `scan_in[3]` against `ring_clk`;
@@ -125,9 +124,6 @@ signed off, rebuilt exactly by `make signoff`.
 
 Open:
 
-* SIGNOFF PASS for release 1.1: the release run of `eco2` failed
-  `gatesim` on a bench fault, corrected in `ef7aecd`; the release run must be
-  repeated;
 * one `make signoff` invocation from an empty build through both releases
   has not run; the 1.0 part ran as run `pass6` and the 1.1 part as run
   `eco2` on its build, from clean clones;
