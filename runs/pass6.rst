@@ -59,4 +59,8 @@ chains of 1,259). Its sign-off run of ``signoff/rpe.toml`` was ended by the
 kernel's out-of-memory handling (``make[1]: *** [Makefile:90: full-signoff]
 Killed``) after ``design`` had passed, while the 1.1 runs held most of the
 memory. ``make full-signoff NUM_CORES=6`` then ran again in the same clone on
-its own build.
+its own build. When this record was written it had passed every check that
+had ended, ``gatesim`` (24 of 24) and ``rtl`` among them, with ``drc``,
+``ir``, ``mutants`` and ``record`` still running, so run ``pass6`` has no
+sign-off verdict of its own. Run ``pass5``'s SIGNOFF PASS stands for the
+same, byte-equal database.

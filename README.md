@@ -127,9 +127,10 @@ Open:
 * one `make signoff` invocation from an empty build through both releases
   has not run; the 1.0 part ran as run `pass6` and the 1.1 part as run
   `eco2` on its build, from clean clones;
-* the sign-off run of `rpe` in run `pass6` was ended by the kernel's
-  out-of-memory handling while 1.1 runs shared the machine, and ran again
-  on its own after the run (result in `runs/pass6.rst`, section 3);
+* a sign-off verdict of `rpe` on run `pass6`: its sign-off run was ended
+  by the kernel's out-of-memory handling while 1.1 runs shared the machine,
+  and its rerun had not ended at this commit (`runs/pass6.rst`, section 3);
+  run `pass5`'s SIGNOFF PASS covers the same, byte-equal database;
 * review finding E7: spare flops at the end of long leaf wires raise the
   clock-pin slew to 57.4 ps at TT against 60 ps and widen the window at SS
   from 51.3 to 63.5 ps;
