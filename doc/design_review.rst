@@ -405,3 +405,15 @@ that were found in the plan of the ECO and while it was carried out.
        registers, as the specification states.
      - run ``eco2``: ``gatesim`` 24 of 24
 
+   * - E10
+     - The SDC views of 1.1 (function and shift mode) from two runs with
+       byte-equal databases hold the same lines, but OpenSTA's
+       ``write_sdc`` put the two SRAM derate lines of ``fakeram7_64x256`` in
+       another place, so the files differ where the LEF, Liberty and netlist
+       views are byte-equal. The 1.0 views came out byte-equal in runs
+       ``pass5`` to ``pass7``.
+     - low
+     - Open: sort the derate lines when the views are written, in a change
+       that may touch the hand-off scripts. Until then an SDC view is
+       compared by its sorted lines.
+     - run ``pass7`` against run ``eco2`` (``runs/pass7.rst``, section 3)

@@ -330,3 +330,11 @@ The chains hold 1,269 flops each and 1,270 on chain 5, with the new and spare
 flops in their ``clk`` parts. Chain 3 still opens with the ``ring_clk`` flops,
 and in shift mode its scan input is timed against ``ring_clk``.
 
+
+Run ``pass7``, ``make signoff`` from a clean checkout of ``98cd6db`` with an
+empty build, rebuilt release 1.0 and signed it off, applied the ECO and signed
+off release 1.1 with its own configuration (``signoff/rpe_eco.toml``, whose
+``frozen`` check compares the 1.1 database with the 1.0 final one), and ran
+the own checks on both databases. The 1.1 SDC views of runs ``eco2`` and
+``pass7`` hold the same lines, but two SRAM derate lines stand in another
+place (review finding E10): compare them by their sorted lines.

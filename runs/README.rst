@@ -47,6 +47,7 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``eco1``     1.1 ECO, sign-off   +40.6     0         +3.6       --        0    SIGNOFF PASS (``rpe_eco``); 12,020 um2
 ``pass6``    make signoff, 1.0   +40.4     0         +3.5       --        0    equals ``pass5`` byte for byte
 ``eco2``     1.1 release run     +40.6     0         +3.6       --        0    SIGNOFF PASS at ``ef7aecd``; equals ``eco1``
+``pass7``    make signoff, both  +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe`` and ``rpe_eco`` at ``98cd6db``
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -70,7 +71,9 @@ shift-mode removal check of the ring reset synchronizer.
 Run ``eco1``'s sign-off run built the 1.0 bench beside the 1.1 RTL. Run
 ``pass6`` is ``make signoff`` from a clean clone, and run ``eco2`` the 1.1
 part from a clean clone on ``pass6``'s build, whose release run was the first
-with the 1.1 bench.
+with the 1.1 bench. Run ``pass7`` is one ``make signoff`` from a clean clone
+of ``98cd6db`` with an empty build: it rebuilt and signed off both releases,
+and its row gives the 1.1 figures of its ``rpe_eco`` sign-off run.
 
 The records are:
 
@@ -109,3 +112,8 @@ The records are:
   ``reports/signoff_eco2_gatesim.txt``, ``reports/own_checks_eco2.txt``).
 * ``pass6.rst``: ``make signoff`` of release 1.0 from a clean clone, equal to
   run ``pass5``.
+* ``pass7.rst``: one ``make signoff`` through both releases from an empty
+  build, equal to runs ``pass6`` and ``eco2``, and the release run of 1.1 on
+  it (summaries in ``reports/signoff_pass7_rpe.txt``,
+  ``reports/signoff_pass7_rpe_eco.txt``, ``reports/signoff_pass7_release.txt``
+  and ``reports/own_checks_pass7.txt``).

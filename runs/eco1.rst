@@ -262,7 +262,8 @@ mutant 92 the only survivor (``reports/signoff_eco2_release.txt``)::
 
 Runs ``eco1`` and ``eco2`` ran the 1.1 part of ``make signoff`` on its own,
 after the 1.0 part had run (``eco2`` from a clean clone, on run ``pass6``'s
-build). No single ``make signoff`` invocation has run both releases from an
-empty build. The limits of the 1.0 sign-off (no antenna rules, no device-level
-LVS, typical-only SRAM views, the DRC deck on a sample of windows) hold for
-1.1 unchanged.
+build). Run ``pass7`` (``pass7.rst``) later ran both releases in one ``make
+signoff`` from an empty build, with a layout byte-equal to these runs'. The
+limits of the 1.0 sign-off (no antenna rules, no device-level LVS,
+typical-only SRAM views, the DRC deck on a sample of windows) hold for 1.1
+unchanged.

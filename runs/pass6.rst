@@ -64,3 +64,6 @@ had ended, ``gatesim`` (24 of 24) and ``rtl`` among them, with ``drc``,
 ``ir``, ``mutants`` and ``record`` still running, so run ``pass6`` has no
 sign-off verdict of its own. Run ``pass5``'s SIGNOFF PASS stands for the
 same, byte-equal database.
+
+Run ``pass7`` (``pass7.rst``) rebuilt the same database byte for byte and
+gave it SIGNOFF PASS.

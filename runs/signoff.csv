@@ -26,7 +26,7 @@ rpe_eco,grid_pass_overhead_cycles,1080
 rpe_eco,hold_slack_ns,0.00363
 rpe_eco,max_delays_ns,1
 rpe_eco,period_ns,1
-rpe_eco,power_mw,86.4231
+rpe_eco,power_mw,86.3076
 rpe_eco,setup_slack_ns,0.040553
 rpe_eco,synth_cells,93087
 rpe_eco,timed_endpoints,45832

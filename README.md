@@ -17,24 +17,30 @@ metal-only change.
 
 ![Routed layout of release 1.1, ECO logic in yellow and spare cells in green, run eco1](runs/layout_eco11_small.png)
 
-**Release 1.1 is signed off on run `eco2`, commit `ef7aecd`.** Run `eco2`
-(`runs/eco1.rst`, section 8) is the 1.1 part of `make signoff` from a clean
-clone, on the 1.0 database of run `pass6`; its layout equals that of run
-`eco1` byte for byte, and every own check passes. `signoff run
-signoff/rpe_eco.toml --release` on the bench of `ef7aecd` gave **SIGNOFF
-PASS**, 31 passed with the frozen check among them, 3 with nothing to judge
-(`runs/reports/signoff_eco2_release.txt`). The first release run, on the
-bench of `e72f423`, had failed `gatesim`, because that bench held `scan_en`
-high between passes, which on the netlist shifts every scan flop. Run `eco1`'s
-earlier SIGNOFF PASS was with the 1.0 bench (`runs/eco1.rst`, section 7).
-Every 1.0 cell keeps its master and place: 802 cells were added, none
-removed, resized or moved, and 602 nets were routed again.
+**Release 1.1 is commit `98cd6db`, signed off on run `pass7`.** Run `pass7`
+(`runs/pass7.rst`) is one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
+from a clean clone of `98cd6db` with an empty build folder (3 h 44 min). It
+rebuilt release 1.0, byte-equal to runs `pass5` and `pass6`, and gave
+**SIGNOFF PASS** for `rpe` (29 passed); it then applied the ECO, whose layout
+equals that of runs `eco1` and `eco2` byte for byte, and gave **SIGNOFF PASS**
+for `rpe_eco` (30 passed, the frozen check among them); every own check
+passes on both databases (`runs/reports/signoff_pass7_rpe.txt`,
+`runs/reports/signoff_pass7_rpe_eco.txt`,
+`runs/reports/own_checks_pass7.txt`). `signoff run signoff/rpe_eco.toml
+--release` on run `pass7`'s build gave **SIGNOFF PASS**, 31 passed and 3
+with nothing to judge (`runs/reports/signoff_pass7_release.txt`). The design
+files of 1.1 are those of `ef7aecd`, on which run `eco2`'s release run gave
+SIGNOFF PASS as well; run `eco1`'s earlier SIGNOFF PASS was with the 1.0 bench
+(`runs/eco1.rst`, section 7). Every 1.0 cell keeps its master and place: 802
+cells were added, none removed, resized or moved, and 602 nets were routed
+again.
 
 **Release 1.0 is commit `747d6ce`**, and it is signed off (run `pass4`, with
 the release run `runs/reports/signoff_release.txt`). Its RTL, constraints
 and flow scripts are unchanged, so `make signoff` still rebuilds it exactly:
 run `pass5`, `make signoff` from a clean checkout of `747d6ce`, repeated run
-`pass4` byte for byte and gave SIGNOFF PASS (`runs/pass4.rst`, section 7).
+`pass4` byte for byte and gave SIGNOFF PASS (`runs/pass4.rst`, section 7),
+and run `pass7` rebuilt the same database at `98cd6db`.
 The 1.1 change lives in `eco/`: the RTL and bench patches, the gate patch and
 the ECO's own flow, constraints and `signoff/rpe_eco.toml`.
 
@@ -55,16 +61,18 @@ synthesized netlist and a 1.6:1 aspect give is fixed with it:
 ## Targets and results
 
 Figures name their run; the runs are recorded in `runs/`. Release 1.1's
-layout figures come from run `eco1` and its sign-off run, which run `eco2`
-repeats exactly, its sign-off and bench figures from run `eco2`'s release
-run at `ef7aecd`, release 1.0's from run
-`pass4` and its release run, and `runs/signoff.csv` holds both sets
-(`rpe_eco` and `rpe` rows). Measured figures were produced by commits
-`d0a7c0a` and `ef7aecd` (1.1) and `747d6ce` (1.0).
+figures come from run `pass7` (`make signoff` at `98cd6db`) and its release
+run; its layout is byte-equal to that of runs `eco1` and `eco2`, so the
+figures of the own tables (`runs/eco1.rst`) hold for it, and run `pass7`'s
+own checks repeat them. Release 1.0's figures come from run `pass4` and its
+release run, which runs `pass5` and `pass7` repeat. `runs/signoff.csv` holds
+both sets (`rpe_eco` rows from run `pass7`, `rpe` rows unchanged since run
+`pass4`). Measured figures were produced by commits `98cd6db` (1.1) and
+`747d6ce` (1.0).
 
-| Target | Specification | Release 1.1 (`eco1`) | Release 1.0 (`pass4`) |
+| Target | Specification | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` on `ef7aecd`, 31 passed, 3 with nothing to judge (`eco2`) | SIGNOFF PASS with `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
 | Frozen 1.0 layout | no 1.0 cell moved, removed or resized | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
 | Function of 1.1 | equal to the 1.1 RTL | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
 | Setup slack, all modes and corners | at least 0 | +40.6 ps (`func`, SS) | +40.4 ps |
@@ -74,7 +82,7 @@ run at `ef7aecd`, release 1.0's from run
 | Clock-pin slew at TT | at most 60 ps | 57.4 ps (a spare flop) | 27.3 ps |
 | Clock insertion delay (own table, routed) | at most 350 ps | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
 | Skew window, flops and SRAM pins (own table) | at most 80 ps | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
-| Static IR drop | at most 2% per rail | 1.40% (9.8 mV) at 86.4 mW | 1.40% (9.8 mV) at 86.3 mW |
+| Static IR drop | at most 2% per rail | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
 | Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass | pass |
 | Hand-off views equal the committed ones | `rebuilt` | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
 | M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
@@ -85,19 +93,19 @@ run at `ef7aecd`, release 1.0's from run
 | Utilization and aspect | 52%, 1.6:1 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
 | Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
 | Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 93,087 (1.1 RTL) | 93,624 |
-| Bench on RTL | every run passes | 16 of 16 items (`eco2` release run) | 16 of 16 |
-| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (`eco2` release run) | 99.1%, 97.8% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (`eco2` release run) | 30 of 30, 19 of 20 |
-| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (`eco2` release run) | 24 of 24 |
+| Bench on RTL | every run passes | 16 of 16 items (release run) | 16 of 16 |
+| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (release run) | 24 of 24 |
 | Four-state simulation | no control output unknown after reset | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
-| Power at the workload | figure | 86.4 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
+| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
 
 ## Closed and open
 
 Closed in release 1.1:
 
 * the registers in the specification and interface specification, with the
-  review's rows E1 to E8 (`doc/design_review.rst`, section 4) and the
+  review's rows E1 to E10 (`doc/design_review.rst`, section 4) and the
   integration notes' section 10;
 * the RTL and bench patches in `eco/`, the model and a case of their own;
   the 1.1 bench passes 16 of 16 items with 99.07% of lines and 98.08% of
@@ -109,11 +117,17 @@ Closed in release 1.1:
   repair by inserted buffers (32 hold buffers at FF);
 * 31 spare clusters, tied and on the chains;
 * `signoff/rpe_eco.toml` with its `[frozen]` table, own views in
-  `handoff/1.1/` and its rows in `runs/signoff.csv` (run `eco1`); SIGNOFF
-  PASS with `--release` on run `eco2` at `ef7aecd`, and every own check on
-  the 1.1 database (runs `eco1` and `eco2`);
-* the 1.0 rebuild: run `pass6`, `make signoff` from a clean clone, equals run
-  `pass5` byte for byte in its netlist, DEF and views (`runs/pass6.rst`);
+  `handoff/1.1/` and its rows in `runs/signoff.csv` (runs `eco1` and
+  `pass7`); SIGNOFF PASS with `--release` on runs `eco2` (`ef7aecd`) and
+  `pass7` (`98cd6db`), and every own check on the 1.1 database (runs
+  `eco1`, `eco2` and `pass7`);
+* one `make signoff` from an empty build through both releases: run `pass7`,
+  SIGNOFF PASS for `rpe` and for `rpe_eco`, every own check passing on both
+  databases;
+* the 1.0 rebuild: runs `pass6` and `pass7`, `make signoff` from clean
+  clones, equal run `pass5` byte for byte in their netlist, DEF and views
+  (`runs/pass6.rst`, `runs/pass7.rst`), and run `pass7` gives the rebuilt
+  database its own SIGNOFF PASS;
 * R23: the 1.1 shift constraints time `scan_in[3]` against `ring_clk`;
 * the better test for mutant 92: the lane clock unit test
   (`tests/unit/lane_clock.sh`), which catches it on a damaged copy; the
@@ -124,19 +138,18 @@ signed off, rebuilt exactly by `make signoff`.
 
 Open:
 
-* one `make signoff` invocation from an empty build through both releases
-  has not run; the 1.0 part ran as run `pass6` and the 1.1 part as run
-  `eco2` on its build, from clean clones;
-* a sign-off verdict of `rpe` on run `pass6`: its sign-off run was ended
-  by the kernel's out-of-memory handling while 1.1 runs shared the machine,
-  and its rerun had not ended at this commit (`runs/pass6.rst`, section 3);
-  run `pass5`'s SIGNOFF PASS covers the same, byte-equal database;
 * review finding E7: spare flops at the end of long leaf wires raise the
   clock-pin slew to 57.4 ps at TT against 60 ps and widen the window at SS
   from 51.3 to 63.5 ps;
+* review finding E10: the 1.1 SDC views from byte-equal databases differ in
+  the place of two SRAM derate lines, so they compare equal only by their
+  sorted lines;
 * review findings R21, R27, R28 and R29 of the clock distribution;
-* CI above its 20-minute aim: the last landing's CI took 1,586 s, and 1.1
-  adds the patched bench, coverage and mutants to its test branch;
+* CI above its 20-minute aim: the last landing's CI took 1,526 s. Its flow
+  branch is the longer one: global placement alone took 16 min in run
+  `pass7` at twelve threads, using about two of them, and a faster CI would
+  need a placement unlike the release's; the test branch (the 1.0 and 1.1
+  bench, coverage and mutants) runs beside it;
 * the limits of what was run: no antenna rules in the kit, no device-level
   LVS, SRAM views that are typical only, the DRC deck on a sample of windows
   (`doc/integration.rst`, section 8).
