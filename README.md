@@ -199,7 +199,10 @@ about an hour at twelve threads), builds the 1.1 views into
 `build/handoff11/` (`make eco-handoff`; `make eco-handoff-update` renews
 `handoff/1.1/`), runs `signoff run signoff/rpe_eco.toml`, the own checks on
 the 1.1 database (`make eco-own-checks`) and the worst-path report through the
-new logic (`make eco-paths`). `make eco-verify` runs the 1.1 bench, coverage
+new logic (`make eco-paths`). Both releases together took 3 h 44 min at
+twelve threads (run `pass7`: 1 h 44 min to the 1.0 final database, 18
+minutes for its sign-off run, 53 minutes for the 1.1 layout and 19 for its
+sign-off run) and peaked at 39 GB of memory. `make eco-verify` runs the 1.1 bench, coverage
 and mutants alone, and `make eco-picture` draws `runs/layout_eco11.png`. To
 rebuild release 1.0 alone, run `make eco handoff full-signoff own-checks`
 (the 1.0 part of `make signoff`) at any commit, or check out `747d6ce`.
