@@ -20,7 +20,7 @@ eight minutes during its placement. Its parts, in the order of the Makefile:
 Part                                           Time         Result
 =============================================  ===========  ==================================
 1.0 flow to GDS and the ECO stage (``eco``)    1 h 44 min   detailed routing 36 min, 0 violations
-1.0 hand-off views (``handoff``)               8 min        byte-equal to run ``pass6``'s
+1.0 hand-off views (``handoff``)               8 min        equal to run ``pass6``'s (section 2)
 1.0 sign-off run (``full-signoff``)            18 min       SIGNOFF PASS ``rpe``, 29 passed
 1.0 own checks (``own-checks``)                6 min        every check passes
 1.1 synthesis (``eco-synth``)                  3 min        93,087 cells
