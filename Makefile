@@ -191,7 +191,7 @@ clock-table:
 # ---------------------------------------------------------------------------
 
 ECO_SRC     := build/eco11/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rpe_1_1_rtl.patch eco/rpe_1_1_bench.patch
 ECO_CONFIG  := signoff/rpe_eco.toml
 
 .PHONY: eco-source eco-bench eco-verify
@@ -268,6 +268,28 @@ eco-picture:
 	  openroad -no_init -exit flow/scripts/write_def.tcl > build/picture11/write_def.log
 	$${PYTHON_EXE:-python3} eco/scripts/eco_picture.py build/picture11/layout.def runs/layout_eco11.png 1600 1000 $(ECO_PICTURE_FLAGS)
 	$${PYTHON_EXE:-python3} eco/scripts/eco_picture.py build/picture11/layout.def runs/layout_eco11_small.png 640 400 $(ECO_PICTURE_FLAGS)
+
+# ---------------------------------------------------------------------------
+# Release 1.2: the metal-only ECO's sources, after the 1.1 patches
+# ---------------------------------------------------------------------------
+
+METAL_SRC     := build/eco12/src
+METAL_PATCHES := $(ECO_PATCHES) eco/rpe_1_2_rtl.patch eco/rpe_1_2_bench.patch
+METAL_CONFIG  := signoff/rpe_metal.toml
+
+.PHONY: metal-source metal-bench metal-verify
+
+metal-source:
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -a rtl tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+
+metal-bench: metal-source
+	signoff run $(METAL_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/metal_bench
+
+metal-verify: metal-source
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/metal_verify
 
 # ---------------------------------------------------------------------------
 # Continuous integration
