@@ -311,8 +311,10 @@ pass only when every average of that pass was at or under the threshold and no
 ``slot_start`` was ignored during that pass. A ``slot_start`` that is ignored
 because a sequence still runs asserts ``over_limit`` at once. A stalled result
 port, which stops the pass, therefore never leaves the flag low while slots go
-unevaluated. The averaging register m and the threshold are sampled at
-``slot_start``, so a pass uses one setting throughout.
+unevaluated. From release 1.2 the force bit of the control register raises
+the flag in the same way (section 4.7). The averaging register m and the
+threshold are sampled at ``slot_start``, so a pass uses one setting
+throughout.
 
 4.6 Over-limit status
 ---------------------
@@ -348,6 +350,36 @@ takes the write, unless ``over_limit`` is high at that edge, in which case it
 stays set. A core reset clears it. Neither register depends on ``scan_mode``
 or ``scan_en`` outside a scan shift, and a shift overwrites both, as every
 other scan flop.
+
+4.7 Over-limit force
+--------------------
+
+Release 1.2 adds the force bit ``FORCE_OVER``, bit 9 of the control register.
+Bring-up and the radio's periodic self-test set it to show that the EIRP
+limiter acts on ``over_limit`` without the radio radiating over the limit. The
+bit can only raise the flag and cannot hide a flag raised by the averages, so
+it does not weaken the compliance function. Releases 1.0 and 1.1 read the bit
+as zero and ignore it in writes.
+
+Every write to the control register loads the bit from bit 9 of its data at
+the edge at which the core takes the access, together with the step size and
+the window, and a read returns it in bit 9. Bits 31 to 10 stay reserved. The
+step size and the window are sampled at ``slot_start``, but the force bit is
+not, and the evaluator sees a new value from the cycle after the write. A
+core reset clears the bit, while a ring reset alone leaves it as it is.
+
+In the evaluator the bit joins the ignored ``slot_start`` of section 4.5 as a
+cause that raises the flag at once. In each cycle in which the bit is one,
+``over_limit`` is set at the next edge, and a grid pass during any cycle of
+which the bit was one does not lower the flag at its end. After the bit is
+cleared, the flag falls at the end of the first pass that runs wholly with the
+bit at zero and meets the conditions of section 4.5, as after any other cause.
+``over_limit`` keeps its own flop next to the east pin.
+
+``STATUS`` bit 0 and ``OVER_SEEN`` follow ``over_limit`` as before. The result
+records, their flag bits and ``OVER_COUNT`` do not depend on the bit, since
+they are formed from the averages alone. In a scan shift the bit's flop
+shifts as every other scan flop.
 
 5. Memories
 ===========
