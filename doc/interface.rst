@@ -221,10 +221,11 @@ first beat of a record with flag bit 0 set is first presented, and in every
 later cycle until it falls. It can rise up to two cycles before that beat is
 presented, when the record enters the queue. It can fall only at the end of a grid pass, and it is
 then low from the cycle after the last beat of that pass is transferred if, and
-only if, no record of the pass had flag bit 0 set and no ``slot_start`` was
-ignored between that pass's start and its last beat. A ``slot_start`` that is
-ignored because a sequence runs sets ``over_limit`` from the second cycle after
-it is sampled.
+only if, no record of the pass had flag bit 0 set, no ``slot_start`` was
+ignored and ``FORCE_OVER`` was zero in every cycle between that pass's start
+and its last beat. A ``slot_start`` that is ignored because a sequence runs
+sets ``over_limit`` from the second cycle after it is sampled. ``FORCE_OVER``
+raises the flag in the same way (section 9.3).
 
 At a core reset the queue is emptied. A record of which the first beat was
 transferred loses its second beat. After the reset the next record starts with
@@ -355,7 +356,9 @@ Address  Name                  Access  Reset         Fields
 =======  ====================  ======  ============  ==================================================
 0x0000   ``ID``                R       0x52504531    block identifier
 0x0001   ``CONTROL``           RW      0x000000A8    [3:0] step size s; [8:4] averaging window m, 0 to
-                                                     16 (a larger value is stored as 16)
+                                                     16 (a larger value is stored as 16);
+                                                     [9] ``FORCE_OVER``, ``over_limit`` forced high
+                                                     (release 1.2)
 0x0002   ``CAPTURE_TIMEOUT``   RW      0x00001000    [15:0] capture limit in cycles
 0x0003   ``THRESHOLD_LOW``     RW      0xFFFFFFFF    threshold bits [31:0]
 0x0004   ``THRESHOLD_HIGH``    RW      0xFFFFFFFF    threshold bits [63:32]
@@ -376,7 +379,8 @@ Address  Name                  Access  Reset         Fields
 
 The step size, the averaging window, the capture timeout and the threshold are
 sampled at ``slot_start``, so a write during a slot takes effect in the next
-slot.
+slot. ``FORCE_OVER`` is not sampled and takes effect in the cycle after the
+write (section 9.3).
 
 9.2 Over-limit status
 ---------------------
@@ -410,6 +414,30 @@ edge the bit stays set. A read that follows a clearing write therefore shows
 one when ``over_limit`` is still high or has been high since the write. A ring
 reset alone changes neither register.
 
+9.3 Over-limit force
+--------------------
+
+``FORCE_OVER`` (``CONTROL`` bit 9) exists from release 1.2. Releases 1.0 and
+1.1 read bit 9 as zero and ignore it in writes. Bits [31:10] of ``CONTROL``
+are reserved, read zero, and writes to them are ignored. Bring-up and the
+radio's periodic self-test set the bit to show that the EIRP limiter acts on
+``over_limit`` without the radio radiating over the limit. The bit can only
+raise the flag and cannot hide a flag raised by the averages.
+
+Every write to ``CONTROL`` loads the bit from bit 9 of its data at the edge of
+its core access, together with the step size and the window, and a read
+returns it in bit 9. When the core access of a write that sets the bit is
+taken at edge n, ``over_limit`` is high from cycle n + 2 and stays high for as
+long as the bit is one. A grid pass during which the bit was one in any cycle
+between the pass's start and its last beat does not lower ``over_limit`` at
+its end. After a write that clears the bit, ``over_limit`` falls at the end of
+the first pass that meets the conditions of section 6.2.
+
+The records, their flag bits and ``OVER_COUNT`` do not depend on the bit.
+``STATUS`` bit 0 follows ``over_limit``, and ``OVER_SEEN`` is set through
+``over_limit`` as for any other cause. A core reset clears the bit, and a ring
+reset alone leaves it unchanged.
+
 10. Summary of shared resources
 ===============================
 
@@ -432,6 +460,14 @@ result back-pressure                           the pass waits at a direction bou
 clearing write to ``OVER_SEEN`` with           the bit stays set
 ``over_limit`` high
 read of ``OVER_COUNT`` at the end of a pass    the previous or the new count, each of one whole pass
+``CONTROL`` written for the step size or the   each write loads all three fields; a write for the self-test
+window, and for ``FORCE_OVER``                 carries the current step size and window, and one with bit 9
+                                               at zero ends a force
+``FORCE_OVER`` set for bring-up or the         the limiter sees ``over_limit`` high; normal operation returns
+periodic self-test                             only after software clears the bit, at the end of the first
+                                               pass that meets section 6.2
+``FORCE_OVER`` cleared during a pass over      the flag stays high until a pass meets section 6.2; a force
+the threshold                                  cannot hide a flag
 chain-index change during a capture            that path restarts with the new chain
 capture timeout                                that path is skipped; its gain is unchanged
 ring packet while the crossing is open         answered busy, not done
