@@ -323,8 +323,11 @@ TIELOx1_ASAP7_75t_L   1      drives every tied input of the cluster (net ``spare
 
 Cluster ``spare_xIyJ`` lies in window I from the west and J from the south of
 the core, and its cells are named by kind and index (``spare_x3y2_nand_1``).
-Outputs are left open. The spare flops are on the scan chains, so a change
-that uses one must restitch its chain and rewrite the chain file.
+Outputs are left open, except the output of each spare flop, which feeds the
+scan input of the next flop of its chain. A spare flop that a later change
+reuses in place keeps its scan input, its scan enable and its position in its
+chain, so the chain file stays valid. The 1.1 change restitched the chains
+and rewrote the chain file because it added flops.
 
 The chains hold 1,269 flops each and 1,270 on chain 5, with the new and spare
 flops in their ``clk`` parts. Chain 3 still opens with the ``ring_clk`` flops,
@@ -338,3 +341,37 @@ off release 1.1 with its own configuration (``signoff/rpe_eco.toml``, whose
 the own checks on both databases. The 1.1 SDC views of runs ``eco2`` and
 ``pass7`` hold the same lines, but two SRAM derate lines stand in another
 place (review finding E10): compare them by their sorted lines.
+
+11. Release 1.2
+===============
+
+Release 1.2 adds the force bit ``FORCE_OVER``, bit 9 of ``CONTROL``
+(interface specification, sections 9.1 and 9.3). While software holds the bit
+at one, ``over_limit`` is high, so bring-up and the radio's periodic
+self-test can show that the EIRP limiter acts on the flag without the radio
+radiating over the limit. Software must clear the bit to return to normal
+operation, and the flag then falls at the end of the first pass that meets
+the interface specification's conditions (section 6.2). ``over_limit`` is
+still driven by its own flop next to the east pin, and its budget in section
+2.2 is unchanged.
+
+Release 1.2 is a metal-only ECO on the 1.1 layout. The bit and its logic are
+built from the spare cells of release 1.1 by connection changes alone, and no
+cell is added, removed, resized or moved. Ports, pins, outline, supply pins,
+routing keep-outs and the clock tree are those of 1.1, so the LEF abstract is
+unchanged and the top level needs only the new timing views, which are in
+``handoff/1.2/``.
+
+The scan chains and the chain file are those of release 1.1 (section 10). The
+spare flop that holds the bit keeps its scan input, scan enable and output,
+and with them its position in its chain. In shift mode it shifts as every
+other scan flop.
+
+Release 1.2 is judged by its own sign-off configuration
+(``signoff/rpe_metal.toml``). Its ``frozen`` check compares the 1.2 database
+with the 1.1 final one and requires the ports, the placement, the clock tree,
+the pins and the outline to be unchanged. The nets routed again, which that
+check counts, are to equal the nets that the change touched (review finding
+M2). The chains are to be checked by the scan-shift simulation of the 1.2
+database with the 1.1 chain file. The 1.2 sign-off run has not been made yet,
+so no figure of release 1.2 is given here.
