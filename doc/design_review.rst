@@ -417,3 +417,66 @@ that were found in the plan of the ECO and while it was carried out.
        that may touch the hand-off scripts. Until then an SDC view is
        compared by its sorted lines.
      - run ``pass7`` against run ``eco2`` (``runs/pass7.rst``, section 3)
+
+5. Release 1.2
+==============
+
+The force bit of release 1.2 was reviewed as a metal-only ECO on the 1.1
+layout, with the same method. The table below gives the faults that were
+found in the plan of the ECO. The 1.2 sign-off run named in the covers has
+not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The Makefile applied every patch in ``eco/`` to the 1.1 copy of the
+       sources. With a 1.2 patch added, the bench, coverage and mutants of
+       ``rpe_eco`` would judge the 1.2 RTL, and its ``equiv`` and ``rtl``
+       checks would fail.
+     - high
+     - The 1.1 copy takes its two patches by name. Release 1.2 has its own
+       copy (``build/eco12/src``), its own ordered patch list, those of 1.1
+       followed by those of 1.2, and its own design file
+       (``eco/design_1_2.json``).
+     - ``rpe_eco`` with ``--only lock,design,bench,coverage,mutants`` in CI
+       on the 1.1 sources; ``equiv`` and ``rtl`` of ``rpe_eco`` in ``make
+       signoff-all``
+   * - M2
+     - The ECO router moves neighbouring wires and clock trunks whatever
+       their wire type or do-not-touch mark (release 1.1 routed 400 nets, and
+       ``frozen`` counted 602 routed again). The 1.2 nets meet near
+       ``over_limit``, among the long spare-flop leaf wires of finding E7 and
+       released hold paths at +4.4 ps at FF, where a moved wire cannot be
+       repaired.
+     - high
+     - In a scratch session read from the DEF, every net that the change does
+       not touch is held as special wiring, clock nets first. Only the
+       changed nets are routed and then spliced back. The run fails when
+       ``nets_rerouted`` exceeds the number of touched nets.
+     - ``frozen`` figure ``nets_rerouted`` equal to the touched nets in the
+       record; ``clocks``, the clock-arrival table and hold at FF of the 1.2
+       sign-off run
+   * - M3
+     - CI gains a third set of bench, coverage and mutants. Run after the
+       other two, the three sets would take CI to about 33 minutes.
+     - medium
+     - The 1.2 set runs beside the other two, on the cores that global
+       placement leaves idle, which keeps CI within about 30 minutes.
+     - the CI time of the landing that adds the set, in the README
+   * - M4
+     - The integration notes stated that a change using a spare flop
+       restitches its chain and rewrites the chain file, which a metal-only
+       change cannot do.
+     - low
+     - The 1.2 notes state that the chains and the chain file are unchanged,
+       since a spare flop reused in place keeps its scan input, scan enable
+       and output.
+     - scan-shift simulation of the 1.2 database with the 1.1 chain file, in
+       the 1.2 sign-off run
