@@ -323,8 +323,8 @@ TIELOx1_ASAP7_75t_L   1      drives every tied input of the cluster (net ``spare
 
 Cluster ``spare_xIyJ`` lies in window I from the west and J from the south of
 the core, and its cells are named by kind and index (``spare_x3y2_nand_1``).
-Outputs are left open, except the output of each spare flop, which feeds the
-scan input of the next flop of its chain. A spare flop that a later change
+Outputs are left open, except the output of each spare flop, which continues
+its scan chain. A spare flop that a later change
 reuses in place keeps its scan input, its scan enable and its position in its
 chain, so the chain file stays valid. The 1.1 change restitched the chains
 and rewrote the chain file because it added flops.
