@@ -12,7 +12,7 @@ RESULTS      := build/flow/$(VARIANT)/results/asap7/rpe/$(VARIANT)
 CONFIG       := signoff/rpe.toml
 
 .PHONY: all cases check-cases model-test unit bench mutants verify synth floorplan place \
-        cts grt route finish check-floorplan early ci ci-tests ci-flow clean picture
+        cts grt route finish check-floorplan early ci ci-tests ci-releases ci-flow clean picture
 
 all: place
 
@@ -81,7 +81,7 @@ coverage:
 
 FINAL := build/flow/$(VARIANT)_eco/results/asap7/rpe/$(VARIANT)_eco
 
-.PHONY: eco signoff full-signoff own-checks
+.PHONY: eco signoff signoff-all full-signoff own-checks
 
 eco:
 	$(MAKE) -C flow eco VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
@@ -95,16 +95,28 @@ full-signoff:
 own-checks:
 	bash tests/own/run.sh $(FINAL) build/own
 
-# The views come first, since the command compares them with the committed
-# ones. Every part runs whatever the others give, and any failing fails.
-# Release 1.0 is built and signed off first, then the 1.1 ECO on its final
-# database.
+# Release 1.0 and 1.1 are rebuilt and held to the committed digests, then
+# the 1.2 change is applied and signed off. The views come first, since the
+# command compares them with the committed ones. Every part runs whatever the
+# others give, and any failing fails.
 signoff: eco
 	status=0; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) eco-synth eco-layout || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) release-check || status=1; \
+	$(MAKE) metal-signoff || status=1; \
+	exit $$status
+
+# Adds the sign-off runs and own checks of releases 1.0 and 1.1
+signoff-all:
+	status=0; \
+	$(MAKE) signoff || status=1; \
 	$(MAKE) full-signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-full-signoff || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -291,19 +303,89 @@ metal-bench: metal-source
 metal-verify: metal-source
 	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/metal_verify
 
+# Spare-cell patch, routing of the touched nets and views on the 1.1 final
+# database, which must be built first (make eco-layout)
+METAL_FINAL := build/flow/eco12/results/asap7/rpe/eco12
+
+.PHONY: metal-synth metal-layout metal-handoff metal-handoff-update metal-full-signoff metal-own-checks \
+        metal-paths metal-route-check metal-signoff release-check release-checksums
+
+metal-synth: metal-source
+	$(MAKE) -C eco -f metal.mk synth NUM_CORES=$(NUM_CORES)
+
+metal-layout: metal-source
+	$(MAKE) -C eco -f metal.mk layout NUM_CORES=$(NUM_CORES)
+
+metal-handoff:
+	$(MAKE) handoff FINAL=$(METAL_FINAL) HANDOFF=build/handoff12 SHIFT_SDC=eco/constraints/rpe_shift.sdc
+
+metal-handoff-update: metal-handoff
+	mkdir -p handoff/1.2
+	cp build/handoff12/rpe.lef build/handoff12/rpe_slow.lib build/handoff12/rpe_fast.lib handoff/1.2/
+
+metal-full-signoff: metal-source
+	signoff run $(METAL_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eco12
+
+metal-own-checks: metal-source
+	RTL_DIR=$(CURDIR)/$(METAL_SRC)/rtl bash tests/own/run.sh $(METAL_FINAL) build/own12
+
+# Worst paths through the reused spares in both modes at SS and FF
+metal-paths:
+	mkdir -p build/metal_paths
+	for mode in func shift; do \
+	  sdc=flow/constraints/rpe_func.sdc; \
+	  [[ $$mode == shift ]] && sdc=eco/constraints/rpe_shift.sdc; \
+	  for corner in slow fast; do \
+	    CHECK_ODB=$(METAL_FINAL)/6_final.odb CHECK_SPEF=$(METAL_FINAL)/6_final.spef CHECK_CORNER=$$corner \
+	    CHECK_SDC=$$sdc METAL_MAP=$(METAL_FINAL)/eco12_spare_map.txt REPORT=build/metal_paths/$${mode}_$$corner.rpt \
+	      $(HANDOFF_RUN) eco/scripts/metal_paths.tcl > build/metal_paths/$${mode}_$$corner.log 2>&1; \
+	    grep -Eq '^(PASS|FAIL) metal_paths' build/metal_paths/$${mode}_$$corner.rpt || exit 1; \
+	  done; \
+	done
+	! grep -h '^FAIL' build/metal_paths/*.rpt
+
+# Every net whose wiring differs from the 1.1 layout must be one that the
+# change touched (review finding M2)
+metal-route-check:
+	mkdir -p build/metal_route
+	CHECK_START=$(ECO_FINAL)/6_final.odb CHECK_FINAL=$(METAL_FINAL)/6_final.odb \
+	  CHECK_TOUCHED=$(METAL_FINAL)/eco12_touched_nets.txt REPORT=build/metal_route/route_check.rpt \
+	  openroad -python -no_init -no_splash eco/scripts/metal_route_check.py > build/metal_route/route_check.log 2>&1 \
+	  || { tail -20 build/metal_route/route_check.log; exit 1; }
+
+# The rebuilt 1.0 and 1.1 databases and views against the committed digests
+release-check:
+	$(PYTHON) tests/release/checksums.py check tests/release/checksums.txt
+
+release-checksums:
+	$(PYTHON) tests/release/checksums.py write tests/release/checksums.txt --run $(CHECKSUM_RUN)
+
+metal-signoff: metal-synth metal-layout
+	status=0; \
+	$(MAKE) metal-handoff || status=1; \
+	$(MAKE) metal-full-signoff || status=1; \
+	$(MAKE) metal-own-checks || status=1; \
+	$(MAKE) metal-paths || status=1; \
+	$(MAKE) metal-route-check || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The tests and the flow run side by side (make -j2 ci); the flow's own steps
-# follow one another
+# The 1.0 tests, the 1.1 and 1.2 sets and the flow run side by side
+# (make -j3 ci). Global placement leaves most cores idle, so the release
+# sets use them; each branch's own steps follow one another.
 CI_TEST_CORES ?= 4
-ci: ci-tests ci-flow
+ci: ci-tests ci-releases ci-flow
 
 ci-tests:
 	$(MAKE) check-cases model-test unit fourstate
 	$(MAKE) verify NUM_CORES=$(CI_TEST_CORES)
+
+ci-releases:
 	$(MAKE) eco-verify NUM_CORES=$(CI_TEST_CORES)
+	$(MAKE) metal-verify NUM_CORES=$(CI_TEST_CORES)
 
 ci-flow:
 	$(MAKE) place

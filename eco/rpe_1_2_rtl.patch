@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 Applied with patch -p1 after the release 1.1 patches, to the 1.2 copy of
-rtl/ that make eco12-source builds.
+rtl/ that make metal-source builds.
 
 --- a/rtl/rpe.sv
 +++ b/rtl/rpe.sv
