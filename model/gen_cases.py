@@ -313,8 +313,21 @@ def case_over_count():
     return case
 
 
+# With m = 0 and the top threshold the slot gives the same records, none
+# flagged, every time it is played, so that over_limit follows only the
+# force bit of release 1.2.
+def case_force():
+    case = Case("force")
+    case.weight_sets[1] = weight_set(109)
+    case.steering_sets[1] = steering_set(209)
+    case.slots.append(Slot(step=4, window=0, threshold=TOP_THRESHOLD, timeout=100,
+                           weights=1, steering=1))
+    case.choose_threshold = lambda results: TOP_THRESHOLD
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_first_slot, case_average, case_gain_track,
-                 case_window, case_capture, case_skip, case_over_count]
+                 case_window, case_capture, case_skip, case_over_count, case_force]
 
 
 # ===========================================================================

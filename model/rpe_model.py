@@ -29,8 +29,14 @@ RESET_THRESHOLD = (1 << 64) - 1
 COMMIT_ADDRESS  = 0x0200
 STEERING_BASE   = 0x1000
 
+CONTROL_ADDRESS    = 0x0001
 OVER_COUNT_ADDRESS = 0x000A
 OVER_SEEN_ADDRESS  = 0x000B
+FORCE_BIT          = 9
+
+# CONTROL bit 9 is reserved before release 1.2
+RELEASE_1_1     = (1, 1)
+RELEASE_1_2     = (1, 2)
 
 MASK32          = (1 << 32) - 1
 MASK64          = (1 << 64) - 1
@@ -186,7 +192,8 @@ class SlotResult:
 # ===========================================================================
 
 class Block:
-    def __init__(self):
+    def __init__(self, release=RELEASE_1_1):
+        self.release = release
         self.reset()
 
     # -----------------------------------------------------------------------
@@ -215,6 +222,7 @@ class Block:
 
         self.over_count = 0
         self.over_seen = 0
+        self.force_over = 0
 
         self.slots = 0
         self.skipped = 0
@@ -378,10 +386,12 @@ class Block:
         result.over_count = sum(result.over)
 
     # -----------------------------------------------------------------------
-    # Over-limit status registers (release 1.1)
+    # Over-limit status registers (release 1.1) and force bit (release 1.2)
     # -----------------------------------------------------------------------
 
     def read_register(self, address):
+        if address == CONTROL_ADDRESS:
+            return (self.force_over << FORCE_BIT) | (self.window << 4) | self.step
         if address == OVER_COUNT_ADDRESS:
             return self.over_count
         if address == OVER_SEEN_ADDRESS:
@@ -389,9 +399,17 @@ class Block:
         raise ValueError("register %04x is not modelled" % address)
 
     # OVER_COUNT is read-only; a write of any value to OVER_SEEN clears it
-    # unless over_limit is still high.
+    # unless over_limit is still high. A CONTROL write between slots; the
+    # force bit raises over_limit, and OVER_SEEN with it, at once.
     def write_register(self, address, data):
-        if address == OVER_SEEN_ADDRESS:
+        if address == CONTROL_ADDRESS:
+            self.configure(step=data, window=data >> 4)
+            if self.release >= RELEASE_1_2:
+                self.force_over = (data >> FORCE_BIT) & 1
+            if self.force_over:
+                self.over_limit = 1
+                self.over_seen = 1
+        elif address == OVER_SEEN_ADDRESS:
             self.over_seen = self.over_limit
         elif address != OVER_COUNT_ADDRESS:
             raise ValueError("register %04x is not modelled" % address)
@@ -405,7 +423,12 @@ class Block:
     # One slot
     # -----------------------------------------------------------------------
 
-    def run_slot(self, samples=([], []), gap=2, dpd_grant=False, ignored=False):
+    # forced: the force bit was 1 in some cycle of the pass, set and cleared
+    # again within it
+    def run_slot(self, samples=([], []), gap=2, dpd_grant=False, ignored=False,
+                 forced=False):
+        if forced and self.release < RELEASE_1_2:
+            raise ValueError("the force bit exists from release 1.2")
         result = SlotResult()
         result.gains_before = [self.gain(element) for element in range(CHAINS)]
         self.slots += 1
@@ -433,10 +456,11 @@ class Block:
                 self.gains[chain] = pack_complex(new_gain[0], new_gain[1], 14)
 
         # The flag of the previous pass is high until this pass ends, and a
-        # slot_start ignored during the pass keeps it high at the end.
+        # slot_start ignored or the force bit during the pass keeps it high
+        # at the end. Neither changes the records or the count.
         seen = self.over_limit
         self.grid_pass(result)
-        if ignored:
+        if ignored or forced or self.force_over:
             self.over_limit = 1
             result.over_limit = 1
         self.over_count = result.over_count

@@ -103,8 +103,9 @@ def random_complex(rng, shape, low, high):
     return (real + 1j * imaginary).astype(numpy.complex128)
 
 
-def loaded_block(weights, steering, gains, window=3, threshold=None):
-    block = Block()
+def loaded_block(weights, steering, gains, window=3, threshold=None,
+                 release=rpe_model.RELEASE_1_1):
+    block = Block(release)
     block.configure(step=4, window=window, timeout=100,
                     threshold=rpe_model.RESET_THRESHOLD if threshold is None
                     else threshold)
@@ -421,11 +422,12 @@ def status(block):
             block.read_register(rpe_model.OVER_SEEN_ADDRESS))
 
 
-def status_block(seed=50):
+def status_block(seed=50, release=rpe_model.RELEASE_1_1):
     rng = numpy.random.default_rng(seed)
     weights = random_complex(rng, (16, 64), -16384, 16383)
     steering = random_complex(rng, (256, 64), -128, 127)
-    return loaded_block(weights, steering, numpy.full(64, 4096 + 0j), window=0)
+    return loaded_block(weights, steering, numpy.full(64, 4096 + 0j), window=0,
+                        release=release)
 
 
 def test_over_status_reset_values():
@@ -557,6 +559,143 @@ def test_case_over_count_replays_after_reset():
         block.load_steering(case.steering_sets[1])
         assert block.run_slot().beats == case_file("over_count", "expect_0.hex")
     assert block.run_slot().beats == case_file("over_count", "expect_0.hex")
+
+
+# ===========================================================================
+# Over-limit force bit
+# ===========================================================================
+
+def control(block, data=None):
+    if data is not None:
+        block.write_register(rpe_model.CONTROL_ADDRESS, data)
+    return block.read_register(rpe_model.CONTROL_ADDRESS)
+
+
+def force_block(threshold=rpe_model.RESET_THRESHOLD):
+    block = status_block(release=rpe_model.RELEASE_1_2)
+    block.configure(threshold=threshold)
+    return block
+
+
+@pytest.mark.parametrize("release", [rpe_model.RELEASE_1_1, (1, 0)])
+def test_control_bit_9_reserved_before_1_2(release):
+    block = status_block(release=release)
+    assert control(block) == 0x004
+    assert control(block, 0xFFFFFFFF) == 0x10F
+    assert block.over_limit == 0 and status(block) == (0, 0)
+    assert block.run_slot().over_limit == 0
+    with pytest.raises(ValueError):
+        block.run_slot(forced=True)
+
+
+def test_force_read_back_and_reserved_bits():
+    block = force_block()
+    assert control(block) == 0x004 and block.force_over == 0
+    assert control(block, 0xFFFFFF4F) == 0x30F
+    assert block.over_limit == 1 and status(block) == (0, 1)
+    assert control(block, 0x00000239) == 0x239
+    assert (block.step, block.window) == (9, 3)
+    assert control(block, 0xFFFFFC52) == 0x052
+    assert (block.step, block.window, block.force_over) == (2, 5, 0)
+    assert block.over_limit == 1
+
+
+def test_force_holds_the_flag_until_a_clean_pass():
+    block = force_block()
+    assert block.run_slot().over_limit == 0
+    control(block, 0x200)
+    assert block.over_limit == 1
+    assert block.run_slot().over_limit == 1
+    control(block, 0x000)
+    assert block.over_limit == 1
+    assert block.run_slot().over_limit == 0
+    assert status(block) == (0, 1)
+
+
+def test_force_within_one_pass():
+    block = force_block()
+    block.run_slot()
+    assert block.run_slot(forced=True).over_limit == 1
+    assert block.run_slot().over_limit == 0
+
+
+@pytest.mark.parametrize("rank", [None, 127, 0])
+def test_force_leaves_records_and_count(rank):
+    reference = force_block()
+    averages = sorted(reference.run_slot().averages)
+    threshold = rpe_model.RESET_THRESHOLD if rank is None else averages[rank]
+    plain = force_block(threshold)
+    forced = force_block(threshold)
+    control(forced, 0x203)
+    control(plain, 0x003)
+    for pulse in (False, True, False):
+        expected = plain.run_slot()
+        result = forced.run_slot(forced=pulse)
+        assert result.beats == expected.beats
+        assert result.over_count == expected.over_count
+        assert result.over_limit == 1
+        assert status(forced)[0] == status(plain)[0]
+
+
+def test_force_over_seen_clear_while_forced():
+    block = force_block()
+    block.run_slot()
+    control(block, 0x200)
+    block.write_register(rpe_model.OVER_SEEN_ADDRESS, 0)
+    assert status(block) == (0, 1)
+    control(block, 0x000)
+    block.write_register(rpe_model.OVER_SEEN_ADDRESS, 0)
+    assert status(block) == (0, 1)
+    block.run_slot()
+    block.write_register(rpe_model.OVER_SEEN_ADDRESS, 0)
+    assert status(block) == (0, 0) and block.over_limit == 0
+
+
+def test_force_core_reset():
+    block = force_block()
+    control(block, 0x2F3)
+    assert block.over_limit == 1
+    block.reset()
+    assert control(block) == 0xA8 and block.force_over == 0
+    assert block.over_limit == 0 and status(block) == (0, 0)
+    assert block.release == rpe_model.RELEASE_1_2
+
+
+def test_force_window_written_with_the_bit():
+    # the window of a CONTROL write with the bit set takes effect at the slot
+    block = force_block()
+    block.run_slot()
+    first = list(block.averages)
+    control(block, 0x200 | (2 << 4) | 4)
+    block.configure(threshold=0)
+    block.load_weights([word >> 1 & 0x7FFF7FFF7FFF7FFF for word in block.weights])
+    result = block.run_slot()
+    for direction in range(256):
+        target = result.power[direction] << 16
+        assert result.averages[direction] == first[direction] + ((target - first[direction]) >> 2)
+
+
+def test_case_force_repeats_without_flags():
+    import gen_cases
+    case = gen_cases.case_force()
+    results = gen_cases.settle_case(case)
+    assert results[0].over_count == 0 and min(results[0].power) > 0
+    expect = case_file("force", "expect_0.hex")
+    assert case_file("force", "over_0.hex") == [0]
+
+    block = Block(rpe_model.RELEASE_1_2)
+    slot = case.slots[0]
+    block.configure(timeout=slot.timeout, threshold=slot.threshold)
+    control(block, (slot.window << 4) | slot.step)
+    block.load_weights(case.weight_sets[1])
+    block.load_steering(case.steering_sets[1])
+    for forced in (False, True, False, False):
+        if forced:
+            control(block, 0x200 | (slot.window << 4) | slot.step)
+        result = block.run_slot()
+        assert result.beats == expect
+        assert result.over_limit == int(forced)
+        control(block, (slot.window << 4) | slot.step)
 
 
 # ===========================================================================
