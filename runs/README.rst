@@ -48,6 +48,7 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``pass6``    make signoff, 1.0   +40.4     0         +3.5       --        0    equals ``pass5`` byte for byte
 ``eco2``     1.1 release run     +40.6     0         +3.6       --        0    SIGNOFF PASS at ``ef7aecd``; equals ``eco1``
 ``pass7``    make signoff, both  +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe`` and ``rpe_eco`` at ``98cd6db``
+``bench12``  bench and mutants   --        --        --         --        --   16 of 16 on 1.2; 30 of 30, 19 of 20
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -104,6 +105,8 @@ The records are:
   without the routability mode, to global routing.
 * ``bench_1_1.rst`` (run ``bench11``): the bench of release 1.1, its cases,
   coverage and mutants.
+* ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
+  ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the
   gate patch, spare cells, scan, routing, repair, the frozen figures, timing
   before and after, and sign-off (summaries in ``reports/signoff_eco1.txt``
