@@ -381,11 +381,9 @@ to the 1.2 copy of tb/ that make metal-source builds.
 +    core_cycles(500);
 +    force_gap_check(0);
 +
-+    note("FORCE_OVER set at the accept edge and cleared in mid pass: over_limit stays high");
++    note("FORCE_OVER set at the accept edge and cleared at the last-beat edge: over_limit stays high");
 +    force_at_accept(0, 1'b1);
-+    force_until_beat(256);
-+    force_write(force_control(1'b0));
-+    wait_pass_done();
++    force_at_last_beat(1'b0);
 +    force_gap_check(0);
 +
 +    note("a clean pass lowers over_limit; FORCE_OVER set at its last-beat edge");
@@ -414,8 +412,10 @@ to the 1.2 copy of tb/ that make metal-source builds.
 +    core_cycles(300);
 +    ready_hold = -1;
 +
-+    note("FORCE_OVER cleared at the last-beat edge: over_limit stays high");
-+    force_at_last_beat(1'b0);
++    note("FORCE_OVER cleared in mid pass: over_limit stays high");
++    force_until_beat(400);
++    force_write(force_control(1'b0));
++    wait_pass_done();
 +    force_gap_check(0);
 +    over_expect_value(REG_OVER_SEEN, 1);
 +

@@ -57,8 +57,9 @@ set with the flag high                 ``window``,  no change; the pass does not
 clear between passes                   ``resets``,  the flag stays high until a clean pass ends
                                        ``ring``
 set and clear in mid pass              ``resets``   set at record 50 raises the flag at once;
-                                                    cleared at record 128, the pass keeps the flag
-set at the accept edge                 ``resets``   the pass keeps the flag
+                                                    cleared at record 200, the pass keeps the flag
+set at the accept edge                 ``resets``   the pass keeps the flag (cleared at its
+                                                    last-beat edge)
 clear at the accept edge               ``resets``   the pass is clean and lowers the flag
 set at the last-beat edge              ``resets``   the flag low for one cycle, then high
 clear at the last-beat edge            ``resets``   the flag stays high
@@ -88,7 +89,7 @@ and the ``force`` case.
 ``make check-cases model-test`` on this branch: the committed cases equal the
 model's (the earlier folders unchanged, ``force`` added), 56 model tests pass.
 
-``make metal-verify NUM_CORES=4``::
+``make metal-verify NUM_CORES=4`` on the bench patch of commit ``19a330b``::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 9 s
@@ -127,7 +128,28 @@ total                      22.83
 ``resets`` grows from 1.69 s in run ``bench11`` by the five passes of case
 ``force``.
 
-4. Limits
+The section 5 change to ``resets`` was checked with ``make metal-bench
+NUM_CORES=4`` alone: bench 16 of 16, 23.15 s of simulation, ``resets``
+5.42 s. Coverage and mutants were not run again on it.
+
+5. Check against a damaged design
+=================================
+
+A scratch copy of the 1.2 RTL outside the repository had the force bit taken
+out of the pass's hold in ``rpe_evaluator.sv`` (``else if (over_cause)``
+replaced by ``else if (overrun)``), so that a bit set and cleared within a
+pass no longer kept the flag. The bench of commit ``19a330b`` passed
+``resets`` on it: each of its forced passes had the bit set at the accept or
+at the last-beat edge as well, which the copy still honours. The fifth pass
+of ``resets`` now clears the bit at record 200, after it was set at record 50,
+and the set at the accept edge is cleared at the last-beat edge instead.
+Built with ``-O0`` from the patched copy, ``resets`` passes on the 1.2 RTL
+and fails on the damaged copy at the end of that pass::
+
+   BENCH FAIL 1012506.500 ns core edge 827433: over_limit expected 1, seen 0 (last pass end at core cycle 1012506, flagged 0, ignored strobe 0)
+   BENCH FAIL 1012506.500 ns core edge 827433: over_limit after the last beat of slot 0: model expects 1, seen 0
+
+6. Limits
 =========
 
 The access edge of a ring write is measured, not known: a design whose
