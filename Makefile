@@ -348,9 +348,9 @@ metal-paths:
 # change touched (review finding M2)
 metal-route-check:
 	mkdir -p build/metal_route
-	CHECK_START=$(ECO_FINAL)/6_final.odb CHECK_FINAL=$(METAL_FINAL)/6_final.odb \
+	CHECK_START=$(ECO_FINAL)/6_final.def CHECK_FINAL=$(METAL_FINAL)/6_final.def \
 	  CHECK_TOUCHED=$(METAL_FINAL)/eco12_touched_nets.txt REPORT=build/metal_route/route_check.rpt \
-	  openroad -python -no_init -no_splash eco/scripts/metal_route_check.py > build/metal_route/route_check.log 2>&1 \
+	  $(PYTHON) eco/scripts/metal_route_check.py > build/metal_route/route_check.log 2>&1 \
 	  || { tail -20 build/metal_route/route_check.log; exit 1; }
 
 # The rebuilt 1.0 and 1.1 databases and views against the committed digests
@@ -360,14 +360,29 @@ release-check:
 release-checksums:
 	$(PYTHON) tests/release/checksums.py write tests/release/checksums.txt --run $(CHECKSUM_RUN)
 
+# The own checks run beside the command, which leaves cores idle in its
+# longer checks
 metal-signoff: metal-synth metal-layout
 	status=0; \
 	$(MAKE) metal-handoff || status=1; \
-	$(MAKE) metal-full-signoff || status=1; \
-	$(MAKE) metal-own-checks || status=1; \
-	$(MAKE) metal-paths || status=1; \
-	$(MAKE) metal-route-check || status=1; \
+	$(MAKE) -k -j4 --output-sync=target metal-full-signoff metal-own-checks metal-paths metal-route-check \
+	  || status=1; \
 	exit $$status
+
+# Layout picture with the reused spares as ECO logic and the other spares
+# marked
+.PHONY: metal-picture
+metal-picture:
+	mkdir -p build/picture12
+	awk 'NR > 1 && $$1 ~ /^spare_/ {print $$1}' $(METAL_FINAL)/eco12_spare_map.txt | sort -u > build/picture12/used.txt
+	awk '$$1 ~ /^spare_/ {print $$1}' $(METAL_FINAL)/eco12_start_cells.txt | grep -vxFf build/picture12/used.txt \
+	  > build/picture12/unused.txt
+	for size in "1600 1000 runs/layout_eco12.png" "640 400 runs/layout_eco12_small.png"; do \
+	  set -- $$size; \
+	  $${PYTHON_EXE:-python3} eco/scripts/eco_picture.py $(METAL_FINAL)/6_final.def $$3 $$1 $$2 cells \
+	    --title "rpe 1.2" --eco-label reused --eco-colour ff3030 --eco-on-top \
+	    $$(sed 's/^/--eco /' build/picture12/used.txt) $$(sed 's/^/--spare /' build/picture12/unused.txt) || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -47,6 +47,7 @@ layout:
 	rm -f $(RESULTS)/6_* $(RESULTS)/eco_* $(RESULTS)/eco11_* $(RESULTS)/5_eco11_*
 	cp $(RELEASE_DIR)/6_final.odb $(RESULTS)/5_eco12_start.odb
 	cp $(RELEASE_DIR)/6_final.spef $(RESULTS)/6_eco11.spef
+	cp $(RELEASE_DIR)/6_final.def $(RESULTS)/6_eco11.def
 	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_1_2.tcl RUN_LOG_NAME_STEM=6_0_eco12
 	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_python.tcl RUN_LOG_NAME_STEM=6_0_eco12_route \
 	  METAL_SCRIPT=$(ECO_DIR)/scripts/metal_route.py

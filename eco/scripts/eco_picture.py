@@ -22,6 +22,10 @@ parser.add_argument("--spare", action="append", metavar="GLOB")
 parser.add_argument("--released", metavar="FILE",
                     help="1.0 cell list written by the ECO sessions. Any other "
                          "cell but spares and fill counts as ECO logic.")
+parser.add_argument("--title", default="rpe 1.1")
+parser.add_argument("--eco-label", default="ECO logic")
+parser.add_argument("--eco-colour", type=lambda text: int(text, 16), default=0xffff00)
+parser.add_argument("--eco-on-top", action="store_true", help="draw ECO marks over spare marks")
 args = parser.parse_args()
 eco_globs = args.eco or ["eco_*", "u_evaluator.over_records*",
                          "u_evaluator.over_count*", "u_regs.over_seen*"]
@@ -123,9 +127,11 @@ def mark(box):
 
 legend_y = die.top + int(12 * pixel)
 legend_size = int(12 * pixel)
-legend = [("ECO_LOGIC", "ECO logic, %d cells" % len(eco_boxes), eco_boxes),
+legend = [("ECO_LOGIC", "%s, %d cells" % (args.eco_label, len(eco_boxes)), eco_boxes),
           ("SPARE", "spare, %d cells" % len(spare_boxes), spare_boxes)]
-colours = {"ECO_LOGIC": 0xffff00, "SPARE": 0x00ff00, "TITLE": 0xffffff}
+colours = {"ECO_LOGIC": args.eco_colour, "SPARE": 0x00ff00, "TITLE": 0xffffff}
+if args.eco_on_top:
+    colours = {"SPARE": 0x00ff00, "ECO_LOGIC": args.eco_colour, "TITLE": 0xffffff}
 
 column = die.left
 for name, label, boxes in legend:
@@ -136,7 +142,7 @@ for name, label, boxes in legend:
     shapes.insert(db.Text(label, db.Trans(column + int(18 * pixel), legend_y), legend_size, 2))
     column += int(240 * pixel)
 
-title = db.Text("rpe 1.1", db.Trans(die.right, legend_y), legend_size, 2)
+title = db.Text(args.title, db.Trans(die.right, legend_y), legend_size, 2)
 title.halign = db.HAlign.HAlignRight
 top.shapes(layout.layer(db.LayerInfo("TITLE"))).insert(title)
 

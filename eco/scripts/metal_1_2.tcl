@@ -48,6 +48,7 @@ global_route -start_incremental
 set edits [concat [metal_flop_edits $best] [metal_logic_edits $best]]
 metal_apply $edits
 metal_write_map $edits $::env(RESULTS_DIR)/eco12_spare_map.txt
+metal_write_spares $::env(RESULTS_DIR)/eco12_spares_left.txt
 metal_check_start
 
 # ---------------------------------------------------------------------------

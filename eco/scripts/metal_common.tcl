@@ -86,13 +86,19 @@ proc metal_logic_edits {flop} {
   return [list \
     [list ${cluster}_buf_0  A  $force_n              tie   {}] \
     [list ${cluster}_buf_0  Y  eco12_force_n         {}    "not force_over, toward the evaluator"] \
-    [list spare_x3y1_mux_0  A1 _057580_              tie   {}] \
-    [list spare_x3y1_mux_0  A2 eco12_force_n         tie   {}] \
-    [list spare_x3y1_mux_0  Y  eco12_over_cause_n    {}    "not over_cause (overrun or force_over)"] \
-    [list place6653         A  eco12_over_cause_n    _057580_ {}] \
-    [list ${cluster}_nor_1  A  _035746_              tie   {}] \
-    [list ${cluster}_nor_1  B  $force_n              tie   {}] \
-    [list ${cluster}_nor_1  Y  eco12_force_read      {}    "CONTROL address and control_force_over"] \
+    [list spare_x4y1_buf_0  A  eco12_force_n         tie   {}] \
+    [list spare_x4y1_buf_0  Y  eco12_force_n_east    {}    "not force_over, second stage"] \
+    [list spare_x5y1_mux_0  A1 net6652               tie   {}] \
+    [list spare_x5y1_mux_0  A2 eco12_force_n_east    tie   {}] \
+    [list spare_x5y1_mux_0  Y  eco12_over_cause_n    {}    "not over_cause (overrun or force_over)"] \
+    [list _125582_          C  eco12_over_cause_n    net6652 {}] \
+    [list spare_x5y1_nor_0  A  net9842               tie   {}] \
+    [list spare_x5y1_nor_0  B  eco12_over_cause_n    tie   {}] \
+    [list spare_x5y1_nor_0  Y  eco12_over_cause_set  {}    "over_cause out of core reset, for pass_overrun_seen"] \
+    [list _125534_          B  eco12_over_cause_set  _014891_ {}] \
+    [list ${cluster}_nor_2  A  _035746_              tie   {}] \
+    [list ${cluster}_nor_2  B  $force_n              tie   {}] \
+    [list ${cluster}_nor_2  Y  eco12_force_read      {}    "CONTROL address and control_force_over"] \
     [list ${cluster}_nand_0 A  _035606_              tie   {}] \
     [list ${cluster}_nand_0 B  eco12_force_read      tie   {}] \
     [list ${cluster}_nand_0 Y  eco12_force_read_n    {}    "not read-back of FORCE_OVER at a request"] \
@@ -198,5 +204,67 @@ proc metal_write_map {edits file} {
     lassign [$inst getLocation] x y
     puts $f [format "%-20s %-20s %-5s %-28s %s" $cell [[$inst getMaster] getName] $pin $net_name $function]
   }
+  close $f
+}
+
+# ---------------------------------------------------------------------------
+# Spares left
+# ---------------------------------------------------------------------------
+
+# A spare is used once any of its pins leaves the cluster's tie net or its
+# output drives a net
+proc metal_write_spares {file} {
+  set block [ord::get_db_block]
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(x[0-9]+y[0-9]+)_([a-z]+)_[0-9]+$} $name -> window kind]} continue
+    set tie spare_${window}_low
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[$iterm isInputSignal] && [$net getName] ne $tie && ![string match SDFH* [[$inst getMaster] getName]]} {
+        set used 1
+      }
+      if {[$iterm isOutputSignal] && ![string match SDFH* [[$inst getMaster] getName]]} {
+        set used 1
+      }
+      if {[[$iterm getMTerm] getName] eq "D" && [$net getName] ne $tie} {
+        set used 1
+      }
+    }
+    dict lappend clusters $window [list $kind $used]
+  }
+  set f [open $file w]
+  puts $f [format "%-8s %5s %5s %5s  %s" window cells used left "left by kind"]
+  set total 0
+  set total_used 0
+  set untouched 0
+  foreach window [lsort -dictionary [dict keys $clusters]] {
+    set cells [dict get $clusters $window]
+    set used 0
+    set left [dict create]
+    foreach cell $cells {
+      lassign $cell kind flag
+      if {$flag} {
+        incr used
+      } else {
+        dict incr left $kind
+      }
+    }
+    set kinds {}
+    dict for {kind count} $left {
+      lappend kinds "$kind $count"
+    }
+    puts $f [format "%-8s %5d %5d %5d  %s" $window [llength $cells] $used [expr {[llength $cells] - $used}] [join $kinds ", "]]
+    incr total [llength $cells]
+    incr total_used $used
+    if {$used == 0} {
+      incr untouched
+    }
+  }
+  puts $f [format "%-8s %5d %5d %5d  %d of %d clusters untouched" all $total $total_used [expr {$total - $total_used}] \
+             $untouched [dict size $clusters]]
   close $f
 }

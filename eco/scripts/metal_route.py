@@ -120,10 +120,15 @@ commands = [
     f"set_routing_layers -signal {bottom}-{top}",
     f"read_guides {os.path.join(results, 'eco12_touched.guide')}",
     f"detailed_route -output_drc {os.path.join(reports, 'eco12_route_drc.rpt')}"
-    f" -droute_end_iter 64 -or_seed 1 -verbose 1",
+    f" -droute_end_iter 20 -drc_report_iter_step 1 -or_seed 1 -verbose 1",
 ]
 for command in commands:
     design.evalTclString(command)
+
+with open(os.path.join(reports, "eco12_route_drc.rpt")) as f:
+    violations = sum(1 for line in f if line.startswith("violation type:"))
+if violations:
+    sys.exit(f"metal_route: {violations} routing violations remain, see eco12_route_drc.rpt")
 
 unrouted = [name for name in sorted(touched)
             if block.findNet(name).getWire() is None and len(block.findNet(name).getITerms()) > 1]
@@ -131,4 +136,5 @@ if unrouted:
     sys.exit(f"metal_route: {len(unrouted)} touched nets left without wiring: {' '.join(unrouted)}")
 
 design.writeDb(os.path.join(results, "5_eco12_scratch.odb"))
-print("metal_route: wrote 5_eco12_scratch.odb")
+design.writeDef(os.path.join(results, "eco12_scratch.def"))
+print("metal_route: wrote 5_eco12_scratch.odb and its DEF")

@@ -5,24 +5,14 @@
 import os
 import sys
 
-import odb
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from metal_wires import comparable, wire_items  # noqa: E402
+from metal_wires import def_nets, wiring  # noqa: E402
 
-# Arguments come through the environment, since openroad -python takes no
-# script arguments
+# Arguments come through the environment, like the other own checks
 start_path = os.environ["CHECK_START"]
 final_path = os.environ["CHECK_FINAL"]
 touched_path = os.environ["CHECK_TOUCHED"]
 report_path = os.environ["REPORT"]
-
-
-def load(path):
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    return db.getChip().getBlock()
-
 
 lines = []
 verdict = False
@@ -31,34 +21,28 @@ try:
         touched = {line.strip() for line in f if line.strip()}
     if not touched:
         raise RuntimeError("the touched-net list is empty")
-    start = load(start_path)
-    final = load(final_path)
+    start = def_nets(start_path)
+    final = def_nets(final_path)
 
-    start_nets = {net.getName(): net for net in start.getNets()}
-    final_nets = {net.getName(): net for net in final.getNets()}
-    rerouted = []
-    for name, net in final_nets.items():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        before = start_nets.get(name)
-        old = comparable(wire_items(before.getWire())) if before is not None else None
-        new = comparable(wire_items(net.getWire()))
-        if old != new:
-            rerouted.append(name)
-    removed = sorted(name for name in start_nets if name not in final_nets)
-    untouched = sorted(name for name in rerouted if name not in touched)
+    rerouted = sorted(name for name, entry in final.items()
+                      if name not in start or wiring(entry) != wiring(start[name]))
+    reconnected = sorted(name for name, entry in final.items()
+                         if name in start and entry.split(" + ")[0] != start[name].split(" + ")[0])
+    removed = sorted(name for name in start if name not in final)
+    untouched = sorted(name for name in set(rerouted) | set(reconnected) if name not in touched)
 
-    lines.append(f"{'nets':<24} {len(final_nets)}")
-    lines.append(f"{'touched':<24} {len(touched)}")
-    lines.append(f"{'rerouted or new':<24} {len(rerouted)}")
-    lines.append(f"{'rerouted, not touched':<24} {len(untouched)}")
-    lines.append(f"{'removed':<24} {len(removed)}")
+    lines.append(f"{'nets':<26} {len(final)}")
+    lines.append(f"{'touched by the change':<26} {len(touched)}")
+    lines.append(f"{'wiring new or changed':<26} {len(rerouted)}")
+    lines.append(f"{'pins changed':<26} {len(reconnected)}")
+    lines.append(f"{'changed, not touched':<26} {len(untouched)}")
+    lines.append(f"{'removed':<26} {len(removed)}")
     for name in untouched[:50]:
         lines.append(f"  not touched: {name}")
     for name in removed[:50]:
         lines.append(f"  removed: {name}")
     verdict = not untouched and not removed and len(rerouted) <= len(touched)
-    summary = f"rerouted={len(rerouted)} touched={len(touched)} untouched_rerouted={len(untouched)}"
+    summary = f"rerouted={len(rerouted)} touched={len(touched)} untouched_changed={len(untouched)}"
 except Exception as error:  # a check that can't run fails
     summary = f"error: {error}"
 

@@ -9,7 +9,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from metal_wires import comparable, wire_items, write_wire  # noqa: E402
+from metal_wires import def_nets  # noqa: E402
 
 results = os.environ["RESULTS_DIR"]
 
@@ -29,6 +29,14 @@ with open(os.path.join(results, "eco12_touched_nets.txt")) as f:
 # Wires of the touched nets
 # ---------------------------------------------------------------------------
 
+# A wire holds its vias by number, so both databases must number them alike
+names = [via.getName() for via in block.getDb().getTech().getVias()]
+if names != [via.getName() for via in scratch.getTech().getVias()]:
+    sys.exit("metal_splice: the technology vias differ between the databases")
+names = [via.getName() for via in block.getVias()]
+if names != [via.getName() for via in scratch_block.getVias()]:
+    sys.exit("metal_splice: the block vias differ between the databases")
+
 for name in touched:
     net = block.findNet(name)
     source = scratch_block.findNet(name)
@@ -36,28 +44,36 @@ for name in touched:
         sys.exit(f"metal_splice: net {name} missing from a database")
     if net.getWire() is not None:
         sys.exit(f"metal_splice: touched net {name} kept a released wire")
-    items = wire_items(source.getWire())
-    write_wire(net, items)
-    if comparable(wire_items(net.getWire())) != comparable(items):
-        sys.exit(f"metal_splice: wire of {name} differs from its scratch routing after the copy")
-    print(f"metal_splice: {name:32s} {len(items):5d} wire items")
-
-# ---------------------------------------------------------------------------
-# Every other wire as released
-# ---------------------------------------------------------------------------
-
-start = odb.dbDatabase.create()
-odb.read_db(start, os.path.join(results, "5_eco12_start.odb"))
-start_block = start.getChip().getBlock()
-changed = []
-for start_net in start_block.getNets():
-    if start_net.isSpecial() or start_net.getName() in touched:
-        continue
-    net = block.findNet(start_net.getName())
-    if net is None or comparable(wire_items(net.getWire())) != comparable(wire_items(start_net.getWire())):
-        changed.append(start_net.getName())
-if changed:
-    sys.exit(f"metal_splice: {len(changed)} untouched nets changed: {' '.join(changed[:20])}")
-print(f"metal_splice: {len(touched)} touched nets spliced, every other wire as released")
+    if source.getWire() is None:
+        sys.exit(f"metal_splice: touched net {name} has no routing in the scratch session")
+    odb.dbWire.create(net).append(source.getWire())
 
 design.writeDb(os.path.join(results, "6_1_fill.odb"))
+
+# ---------------------------------------------------------------------------
+# Check by the DEF writer's text
+# ---------------------------------------------------------------------------
+
+# Touched nets as routed in the scratch session, every other net as in the
+# released 1.1 layout
+spliced_def = os.path.join(results, "eco12_spliced.def")
+scratch_def = os.path.join(results, "eco12_scratch.def")
+design.writeDef(spliced_def)
+
+spliced = def_nets(spliced_def)
+routed = def_nets(scratch_def)
+released = def_nets(os.path.join(results, "6_eco11.def"))
+failures = []
+for name in touched:
+    if spliced.get(name) != routed.get(name):
+        failures.append(f"touched net {name} differs from its scratch routing")
+for name, entry in released.items():
+    if name not in touched and spliced.get(name) != entry:
+        failures.append(f"untouched net {name} differs from the released layout")
+if len(spliced) != len(released) + sum(1 for name in touched if name not in released):
+    failures.append(f"{len(spliced)} nets after the splice, {len(released)} released")
+for failure in failures[:20]:
+    print(f"metal_splice: {failure}")
+if failures:
+    sys.exit(f"metal_splice: {len(failures)} nets wrong after the splice")
+print(f"metal_splice: {len(touched)} touched nets as routed, {len(released) - len(touched) + sum(1 for name in touched if name not in released)} others as released")
