@@ -37,7 +37,8 @@ synth:
 
 # Gate patch and global routes on the released database; the touched nets
 # routed in a scratch session from its DEF, with every other net held; their
-# wires spliced back. The final report, netlist and GDS are then written as
+# wires spliced back and checked. A round whose check finds markers on
+# touched nets is followed by another with those places obstructed. The final report, netlist and GDS are then written as
 # in the 1.0 flow, with the 1.1 constraints.
 layout:
 	test -f $(RELEASE_DIR)/6_final.odb
@@ -49,9 +50,13 @@ layout:
 	cp $(RELEASE_DIR)/6_final.spef $(RESULTS)/6_eco11.spef
 	cp $(RELEASE_DIR)/6_final.def $(RESULTS)/6_eco11.def
 	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_1_2.tcl RUN_LOG_NAME_STEM=6_0_eco12
-	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_python.tcl RUN_LOG_NAME_STEM=6_0_eco12_route \
-	  METAL_SCRIPT=$(ECO_DIR)/scripts/metal_route.py
-	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_python.tcl RUN_LOG_NAME_STEM=6_0_eco12_splice \
-	  METAL_SCRIPT=$(ECO_DIR)/scripts/metal_splice.py
+	for round in 1 2 3 4; do \
+	  $(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_python.tcl RUN_LOG_NAME_STEM=6_0_eco12_route_$$round \
+	    METAL_SCRIPT=$(ECO_DIR)/scripts/metal_route.py || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_python.tcl RUN_LOG_NAME_STEM=6_0_eco12_splice_$$round \
+	    METAL_SCRIPT=$(ECO_DIR)/scripts/metal_splice.py || exit 1; \
+	  [[ -f $(RESULTS)/6_1_fill.odb ]] && break; \
+	done
+	test -f $(RESULTS)/6_1_fill.odb
 	cp $(RELEASE_DIR)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds

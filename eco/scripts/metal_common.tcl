@@ -86,10 +86,8 @@ proc metal_logic_edits {flop} {
   return [list \
     [list ${cluster}_buf_0  A  $force_n              tie   {}] \
     [list ${cluster}_buf_0  Y  eco12_force_n         {}    "not force_over, toward the evaluator"] \
-    [list spare_x4y1_buf_0  A  eco12_force_n         tie   {}] \
-    [list spare_x4y1_buf_0  Y  eco12_force_n_east    {}    "not force_over, second stage"] \
     [list spare_x5y1_mux_0  A1 net6652               tie   {}] \
-    [list spare_x5y1_mux_0  A2 eco12_force_n_east    tie   {}] \
+    [list spare_x5y1_mux_0  A2 eco12_force_n         tie   {}] \
     [list spare_x5y1_mux_0  Y  eco12_over_cause_n    {}    "not over_cause (overrun or force_over)"] \
     [list _125582_          C  eco12_over_cause_n    net6652 {}] \
     [list spare_x5y1_nor_0  A  net9842               tie   {}] \

@@ -110,6 +110,30 @@ if any(name not in touched for name in patches):
 print(f"metal_route: {held} nets held as special wiring ({held_boxes_count} shapes), {len(touched)} to route")
 
 # ---------------------------------------------------------------------------
+# Markers of earlier rounds
+# ---------------------------------------------------------------------------
+
+# The router checks no corner spacing against special wiring, so a check of
+# the spliced database finds such markers, and the next round keeps the
+# touched nets out of each one by an obstruction of this session alone
+markers_path = os.path.join(results, "eco12_route_markers.txt")
+margin = 10
+obstructions = 0
+if os.path.exists(markers_path):
+    with open(markers_path) as f:
+        for line in f:
+            fields = line.split()
+            if len(fields) != 5:
+                continue
+            layer = block.getDb().getTech().findLayer(fields[0])
+            if layer is None:
+                sys.exit(f"metal_route: marker on unknown layer {fields[0]}")
+            left, bottom, right, top = (int(value) for value in fields[1:])
+            odb.dbObstruction_create(block, layer, left - margin, bottom - margin, right + margin, top + margin)
+            obstructions += 1
+print(f"metal_route: {obstructions} obstructions at markers of earlier rounds")
+
+# ---------------------------------------------------------------------------
 # Detailed routing of the touched nets
 # ---------------------------------------------------------------------------
 

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 import os
+import re
 import sys
 
 import odb
@@ -77,3 +78,56 @@ for failure in failures[:20]:
 if failures:
     sys.exit(f"metal_splice: {len(failures)} nets wrong after the splice")
 print(f"metal_splice: {len(touched)} touched nets as routed, {len(released) - len(touched) + sum(1 for name in touched if name not in released)} others as released")
+
+# ---------------------------------------------------------------------------
+# Rule check around the touched nets
+# ---------------------------------------------------------------------------
+
+# With every net regular again the router's checker sees the corner spacing
+# that it missed against special wiring. Markers that involve a touched net
+# are added to the list for the next routing round.
+left = bottom = 10 ** 12
+right = top = -(10 ** 12)
+for name in touched:
+    for iterm in block.findNet(name).getITerms():
+        box = iterm.getInst().getBBox()
+        left, bottom = min(left, box.xMin()), min(bottom, box.yMin())
+        right, top = max(right, box.xMax()), max(top, box.yMax())
+grow = 2 * block.getDbUnitsPerMicron()
+
+# The database is written, and the checker needs no global routes, which
+# take most of its memory
+for net in block.getNets():
+    for guide in net.getGuides():
+        odb.dbGuide.destroy(guide)
+check_path = os.path.join(results, "eco12_route_check.rpt")
+design.evalTclString(f"drt::check_drc -box {{{left - grow} {bottom - grow} {right + grow} {top + grow}}}"
+                     f" -output_file {check_path} -marker_name eco12")
+if not os.path.exists(check_path):
+    sys.exit("metal_splice: the rule check wrote no report")
+
+units = block.getDbUnitsPerMicron()
+found = []
+with open(check_path) as f:
+    text = f.read()
+for entry in text.split("violation type:")[1:]:
+    kind = entry.split("\n", 1)[0].strip()
+    sources = re.findall(r"net:(\S+)", entry)
+    place = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", entry)
+    if place is None:
+        sys.exit(f"metal_splice: unparsed marker '{entry[:80]}'")
+    if not any(source in touched for source in sources):
+        continue
+    box = [round(float(value) * units) for value in place.groups()[:4]]
+    found.append((kind, sources, place.group(5), box))
+for kind, sources, layer, box in found:
+    print(f"metal_splice: marker {kind} on {layer} at {box} between {' '.join(sources)}")
+# The spliced database stands only when no marker involves a touched net
+if found:
+    with open(os.path.join(results, "eco12_route_markers.txt"), "a") as f:
+        for kind, sources, layer, box in found:
+            f.write(f"{layer} {' '.join(str(value) for value in box)}\n")
+    os.remove(os.path.join(results, "6_1_fill.odb"))
+    print(f"metal_splice: {len(found)} markers on touched nets, 6_1_fill.odb removed for another round")
+else:
+    print("metal_splice: no marker on a touched net")
