@@ -308,7 +308,7 @@ metal-verify: metal-source
 METAL_FINAL := build/flow/eco12/results/asap7/rpe/eco12
 
 .PHONY: metal-synth metal-layout metal-handoff metal-handoff-update metal-full-signoff metal-own-checks \
-        metal-paths metal-route-check metal-signoff release-check release-checksums
+        metal-paths metal-endpoints metal-route-check metal-signoff release-check release-checksums
 
 metal-synth: metal-source
 	$(MAKE) -C eco -f metal.mk synth NUM_CORES=$(NUM_CORES)
@@ -343,6 +343,24 @@ metal-paths:
 	  done; \
 	done
 	! grep -h '^FAIL' build/metal_paths/*.rpt
+
+# Slack at the changed registers on the 1.1 and 1.2 databases, in both modes
+# at SS and FF
+metal-endpoints:
+	mkdir -p build/metal_endpoints
+	for release in 1.1:$(ECO_FINAL) 1.2:$(METAL_FINAL); do \
+	  name=$${release%%:*}; final=$${release#*:}; \
+	  for mode in func shift; do \
+	    sdc=flow/constraints/rpe_func.sdc; \
+	    [[ $$mode == shift ]] && sdc=eco/constraints/rpe_shift.sdc; \
+	    for corner in slow fast; do \
+	      report=build/metal_endpoints/$${name}_$${mode}_$$corner.rpt; \
+	      CHECK_ODB=$$final/6_final.odb CHECK_SPEF=$$final/6_final.spef CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+	      REPORT=$$report $(HANDOFF_RUN) eco/scripts/metal_endpoints.tcl > $${report%.rpt}.log 2>&1; \
+	      grep -q '^PASS metal_endpoints' $$report || exit 1; \
+	    done; \
+	  done; \
+	done
 
 # Every net whose wiring differs from the 1.1 layout must be one that the
 # change touched (review finding M2)
