@@ -423,8 +423,8 @@ that were found in the plan of the ECO and while it was carried out.
 
 The force bit of release 1.2 was reviewed as a metal-only ECO on the 1.1
 layout, with the same method. The table below gives the faults that were
-found in the plan of the ECO. The 1.2 sign-off run named in the covers has
-not been made yet.
+found in the plan of the ECO and while it was carried out (M5 to M7). The
+1.2 sign-off run of the covers is run ``pass8``.
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +461,8 @@ not been made yet.
        changed nets are routed and then spliced back. The run fails when
        ``nets_rerouted`` exceeds the number of touched nets.
      - ``frozen`` figure ``nets_rerouted`` equal to the touched nets in the
-       record; ``clocks``, the clock-arrival table and hold at FF of the 1.2
-       sign-off run
+       record, and ``make metal-route-check``; ``clocks``, the clock-arrival
+       table and hold at FF of run ``pass8``
    * - M3
      - CI gains a third set of bench, coverage and mutants. Run after the
        other two, the three sets would take CI to about 33 minutes.
@@ -479,4 +479,38 @@ not been made yet.
        since a spare flop reused in place keeps its scan input, scan enable
        and output.
      - scan-shift simulation of the 1.2 database with the 1.1 chain file, in
-       the 1.2 sign-off run
+       run ``pass8``
+   * - M5
+     - In the 1.1 netlist the term that sets ``pass_overrun_seen`` from an
+       overrun (reset inactive and ``overrun``) also feeds the sequencer's
+       ``slot_ignored`` register. A force ORed into the shared inverse
+       overrun net would have counted forced cycles as ignored slots.
+     - high
+     - The force enters only at the two evaluator pins: input C of the
+       set-and-hold gate of ``over_limit`` and input B of the set gate of
+       ``pass_overrun_seen``, each through its own spare gate.
+     - ``equiv``, which failed on ``u_sequencer.slot_ignored`` with the first
+       patch and passes with this one (``runs/eco12.rst``, section 2)
+   * - M6
+     - The detailed router checks no corner spacing between its new wires
+       and special wiring, so the held-net route left 12 corner-spacing
+       markers on M2 and M3 that the sign-off's ``routing`` and ``drc``
+       checks found (run ``metal1``).
+     - high
+     - The spliced database is checked by the router's own checker with every
+       net regular again. Each marker on a touched net becomes an
+       obstruction of the next scratch session, and the touched nets are
+       routed again until no marker is left (three rounds in run
+       ``metal2``).
+     - ``routing`` and ``drc`` of ``rpe_metal`` in run ``pass8``
+   * - M7
+     - A spare pin under a held wire may have no legal access, and rerouting
+       a cluster's tie net among held wires may fail. Spare
+       ``spare_x3y0_nor_1`` could not be reached, and the tie net of cluster
+       ``x4y1`` shorted once its markers were obstructed.
+     - medium
+     - ``spare_x3y0_nor_2`` takes the address decode, and the force net is
+       driven by one spare buffer, so cluster ``x4y1`` stays untouched. The
+       scratch session fails on any violation that the router leaves.
+     - the scratch route of the 1.2 run, with no violation left, and
+       ``metal-route-check``

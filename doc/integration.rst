@@ -369,9 +369,12 @@ other scan flop.
 
 Release 1.2 is judged by its own sign-off configuration
 (``signoff/rpe_metal.toml``). Its ``frozen`` check compares the 1.2 database
-with the 1.1 final one and requires the ports, the placement, the clock tree,
-the pins and the outline to be unchanged. The nets routed again, which that
-check counts, are to equal the nets that the change touched (review finding
-M2). The chains are to be checked by the scan-shift simulation of the 1.2
-database with the 1.1 chain file. The 1.2 sign-off run has not been made yet,
-so no figure of release 1.2 is given here.
+with the 1.1 final one and requires the ports, the placement, the base
+layers, the clock tree, the pins and the outline to be unchanged. Ten spare
+cells of clusters ``x3y0`` and ``x5y1`` are used, and 610 spare cells in 29
+untouched clusters are left for a later change. Exactly the 21 nets that the
+change touched were routed again, and every other wire, the clock nets
+included, is that of 1.1 (review finding M2, run ``pass8``). The clock
+insertion and skew window are those of 1.1 (329.2 ps and 63.5 ps at SS,
+228.4 ps and 48.3 ps at FF). The scan-shift simulation of the 1.2 database
+with the 1.1 chain file passes.

@@ -49,6 +49,9 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``eco2``     1.1 release run     +40.6     0         +3.6       --        0    SIGNOFF PASS at ``ef7aecd``; equals ``eco1``
 ``pass7``    make signoff, both  +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe`` and ``rpe_eco`` at ``98cd6db``
 ``bench12``  bench and mutants   --        --        --         --        --   16 of 16 on 1.2; 30 of 30, 19 of 20
+``metal1``   1.2 ECO, sign-off   +40.6     0         +3.6       --        12   28 passed; corner spacing on new wires
+``metal2``   1.2 ECO layout      --        --        --         --        0    21 of 21 nets routed; 10 spares used
+``pass8``    make signoff, 1.2   +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe_metal``; equals ``metal2``
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -120,3 +123,11 @@ The records are:
   it (summaries in ``reports/signoff_pass7_rpe.txt``,
   ``reports/signoff_pass7_rpe_eco.txt``, ``reports/signoff_pass7_release.txt``
   and ``reports/own_checks_pass7.txt``).
+* ``eco12.rst`` (runs ``metal1`` and ``metal2``): release 1.2 as a
+  metal-only ECO on run ``pass7``'s 1.1 database, with the spare map, the
+  scratch-session routing and its marker rounds, the route check, the spares
+  left and timing at the changed registers before and after.
+* ``pass8.rst``: ``make signoff`` through the 1.2 change, the digests of the
+  rebuilt 1.0 and 1.1 databases, and the release run of 1.2 (summaries in
+  ``reports/signoff_pass8_rpe_metal.txt``, ``reports/signoff_pass8_release.txt``
+  and ``reports/own_checks_pass8.txt``).

@@ -31,3 +31,19 @@ rpe_eco,setup_slack_ns,0.040553
 rpe_eco,synth_cells,93087
 rpe_eco,timed_endpoints,45832
 rpe_eco,wire_length_um,587676
+rpe_metal,bench_grid_pass_cycles,132152
+rpe_metal,bench_lanes,2
+rpe_metal,cell_area_um2,12020
+rpe_metal,core_area_um2,64044.8
+rpe_metal,die_area_um2,66840.4
+rpe_metal,excepted_endpoints,184
+rpe_metal,exceptions,10
+rpe_metal,grid_pass_overhead_cycles,1080
+rpe_metal,hold_slack_ns,0.00363
+rpe_metal,max_delays_ns,1
+rpe_metal,period_ns,1
+rpe_metal,power_mw,86.308
+rpe_metal,setup_slack_ns,0.040553
+rpe_metal,synth_cells,92687
+rpe_metal,timed_endpoints,45834
+rpe_metal,wire_length_um,587865
