@@ -15,7 +15,34 @@ and `OVER_SEEN`, a sticky copy of `over_limit` that a write clears. It is a
 functional ECO on the routed 1.0 database, with spare cells for a later
 metal-only change.
 
-![Routed layout of release 1.1, ECO logic in yellow and spare cells in green, run eco1](runs/layout_eco11_small.png)
+Release 1.2 adds `FORCE_OVER`, bit 9 of `CONTROL`, a test bit that holds
+`over_limit` high so that bring-up and the radio's periodic self-test can show
+the EIRP limiter acting on the flag. It is a metal-only ECO on the routed 1.1
+database: ten spare cells of two clusters are rewired, no cell is added,
+removed, resized or moved, and only the 21 nets that the change touches are
+routed again.
+
+![Routed layout of release 1.2, reused spares in red and spares left in green, run metal2](runs/layout_eco12_small.png)
+
+**Release 1.2 is signed off on run `pass8`, with the design files of
+`3511e48`** (RTL and bench patches, ECO scripts, configuration and views). Run `pass8`
+(`runs/pass8.rst`) is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from
+a clean clone with an empty build folder. It rebuilt releases 1.0 and 1.1,
+whose final databases and views equal run `pass7`'s by the committed digests
+(`tests/release/checksums.txt`, `make release-check`), applied the 1.2 change
+and gave **SIGNOFF PASS** for `rpe_metal` (30 passed, `frozen`
+with base layers and clock tree among them, and `equiv`); every own check, the
+worst-path report through the new logic and the route check pass on the 1.2
+database (`runs/reports/signoff_pass8_rpe_metal.txt`,
+`runs/reports/own_checks_pass8.txt`). `signoff run signoff/rpe_metal.toml --release` on run `pass8`'s build then gave **SIGNOFF PASS**, 31 passed and 3 with nothing to judge (antenna, levels, faults) (`runs/reports/signoff_pass8_release.txt`). Run `pass8` did not
+run in one go: its first start, from `bbdbf02`, was ended by the kernel's
+out-of-memory killer in the 1.0 flow's ECO stage, while the splice session
+of run `metal2` ran beside it; the same clone, brought to `bdccd4d` (changes to the
+1.2 scripts only), resumed it with `make signoff` on the same build, and was
+brought to `3511e48` (the 1.2 views) before its 1.2 stage. The 1.2 layout of
+run `pass8` equals run `metal2`'s byte for byte. No cell moved: 0 added, 0
+removed, 0 resized, 0 moved, and 21 nets routed again, the 21 that the
+change touched.
 
 **Release 1.1 is commit `98cd6db`, signed off on run `pass7`.** Run `pass7`
 (`runs/pass7.rst`) is one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
@@ -60,47 +87,79 @@ synthesized netlist and a 1.6:1 aspect give is fixed with it:
 
 ## Targets and results
 
-Figures name their run; the runs are recorded in `runs/`. Release 1.1's
-figures come from run `pass7` (`make signoff` at `98cd6db`) and its release
-run; its layout is byte-equal to that of runs `eco1` and `eco2`, so the
-figures of the own tables (`runs/eco1.rst`) hold for it, and run `pass7`'s
-own checks repeat them. Release 1.0's figures come from run `pass4` and its
-release run, which runs `pass5` and `pass7` repeat. `runs/signoff.csv` holds
-both sets (`rpe_eco` rows from run `pass7`, `rpe` rows unchanged since run
-`pass4`). Measured figures were produced by commits `98cd6db` (1.1) and
+Figures name their run; the runs are recorded in `runs/`. Release 1.2's
+figures come from run `pass8` (`make signoff`, `runs/pass8.rst`) and its
+release run; its layout equals run `metal2`'s byte for byte, so the figures of
+`runs/eco12.rst` hold for it. Release 1.1's figures come from run `pass7`
+(`make signoff` at `98cd6db`) and its release run, and release 1.0's from run
+`pass4` and its release run, which runs `pass5` and `pass7` repeat; run
+`pass8` rebuilt both databases equal to run `pass7`'s. `runs/signoff.csv`
+holds the three sets (`rpe_metal` rows from run `pass8`, `rpe_eco` rows from
+run `pass7`, `rpe` rows unchanged since run `pass4`). Measured figures were produced by
+the design files of `3511e48` (1.2) and by commits `98cd6db` (1.1) and
 `747d6ce` (1.0).
 
-| Target | Specification | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
-| Frozen 1.0 layout | no 1.0 cell moved, removed or resized | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
-| Function of 1.1 | equal to the 1.1 RTL | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
-| Setup slack, all modes and corners | at least 0 | +40.6 ps (`func`, SS) | +40.4 ps |
-| Hold slack, all modes and corners | at least 0 | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
-| Worst paths through the new logic | at least 0 | setup +98.8 ps, hold +16.2 ps (`make eco-paths`) | -- |
-| Port registers near the mean clock arrival | within 50 ps | 25.4 ps | 25.3 ps |
-| Clock-pin slew at TT | at most 60 ps | 57.4 ps (a spare flop) | 27.3 ps |
-| Clock insertion delay (own table, routed) | at most 350 ps | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
-| Skew window, flops and SRAM pins (own table) | at most 80 ps | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
-| Static IR drop | at most 2% per rail | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
-| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass | pass |
-| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
-| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
-| Scan chains | 8 of equal length, shift simulated | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
-| Spare cells | about one cluster per 40 x 40 um | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
-| Hold buffers | under 10% of cell area | 2.96% | 2.97% |
-| SLVT share | at most 25% of cells | 16.03% | 16.17% |
-| Utilization and aspect | 52%, 1.6:1 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
-| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
-| Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 93,087 (1.1 RTL) | 93,624 |
-| Bench on RTL | every run passes | 16 of 16 items (release run) | 16 of 16 |
-| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
-| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (release run) | 24 of 24 |
-| Four-state simulation | no control output unknown after reset | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
-| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
+| Target | Specification | Release 1.2 (`pass8`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
+| Frozen 1.0 layout | no 1.0 cell moved, removed or resized | -- | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
+| Function of 1.1 | equal to the 1.1 RTL | -- | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
+| Frozen 1.1 layout | no cell added, removed, resized or moved; base layers and clock tree kept | 0 added, 0 removed, 0 resized, 0 moved; 21 nets routed again, the 21 touched | -- | -- |
+| Function of 1.2 | equal to the 1.2 RTL | `equiv` against the resynthesized 1.2 RTL and `rtl` against the 1.2 Verilog pass | -- | -- |
+| Nets routed again against nets touched | no untouched net changed | 21 of 21; 0 untouched nets changed (`make metal-route-check`) | -- | -- |
+| Setup slack, all modes and corners | at least 0 | +40.6 ps (`func`, SS) | +40.6 ps (`func`, SS) | +40.4 ps |
+| Hold slack, all modes and corners | at least 0 | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
+| Worst paths through the new logic | at least 0 | setup +198.2 ps, hold +20.7 ps (`make metal-paths`) | setup +98.8 ps, hold +16.2 ps (`make eco-paths`) | -- |
+| Port registers near the mean clock arrival | within 50 ps | 25.4 ps | 25.4 ps | 25.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 57.4 ps (a spare flop, as in 1.1) | 57.4 ps (a spare flop) | 27.3 ps |
+| Clock insertion delay (own table, routed) | at most 350 ps | 329.2 ps SS, 228.4 ps FF (unchanged) | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
+| Skew window, flops and SRAM pins (own table) | at most 80 ps | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
+| Static IR drop | at most 2% per rail | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
+| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass | pass | pass |
+| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
+| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
+| Scan chains | 8 of equal length, shift simulated | those of 1.1 and its chain file; shift passes | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
+| Spare cells | about one cluster per 40 x 40 um | 10 of 620 used in 2 clusters; 610 left, 29 clusters untouched | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
+| Hold buffers | under 10% of cell area | 2.96% | 2.96% | 2.97% |
+| SLVT share | at most 25% of cells | 16.03% | 16.03% | 16.17% |
+| Utilization and aspect | 52%, 1.6:1 | 53.80% routed; 1.6000 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
+| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
+| Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 92,687 (1.2 RTL) | 93,087 (1.1 RTL) | 93,624 |
+| Bench on RTL | every run passes | 16 of 16 items (release run) | 16 of 16 items (release run) | 16 of 16 |
+| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (release run) | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (release run) | 24 of 24 items (release run) | 24 of 24 |
+| Four-state simulation | no control output unknown after reset | pass on the 1.2 RTL | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
+| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
 
 ## Closed and open
+
+Closed in release 1.2:
+
+* the force bit in the specification (section 4.7), the interface
+  specification (sections 6.2, 9.1, 9.3 and 10) and the integration notes
+  (section 11, with the chains and chain file unchanged); review rows M1 to
+  M7 (`doc/design_review.rst`, section 5);
+* the third patch pair in `eco/`, with its own source copy, patch list and
+  design file, while the 1.1 copy takes its two patches by name; the model
+  and the case `force`; the 1.2 bench passes 16 of 16 items, and `make
+  metal-verify` passes bench, coverage (99.07% of lines, 98.08% of branches)
+  and mutants (30 of 30, 19 of 20) on the 1.2 sources;
+* the gate patch from ten spare cells by connection changes alone, with the
+  spare map in `runs/eco12.rst`; the force flop chosen by hold at FF
+  (+39.7 ps unrouted, +46.8 ps routed); `equiv` against the resynthesized
+  1.2 RTL and `rtl` against the 1.2 Verilog pass;
+* routing of only the 21 touched nets in a scratch session with every other
+  net held, spliced back and checked, with the M7 reservation kept; the
+  route check finds no untouched net changed;
+* `signoff/rpe_metal.toml` with `[frozen]` from the 1.1 database (ports,
+  placement, base layers, clock tree, pins, pin order, outline), its views
+  in `handoff/1.2/` and its rows in `runs/signoff.csv`;
+* `make signoff` rebuilding 1.0 and 1.1 against committed digests and signing
+  off 1.2 (run `pass8`), every own check, the path report and the route check
+  passing on the 1.2 database; SIGNOFF PASS with `--release` on run `pass8`'s build;
+* `make signoff-all`, which also signs off `rpe` and `rpe_eco`. It was not
+  run in this release; run `pass7` is the last sign-off of both.
 
 Closed in release 1.1:
 
@@ -139,17 +198,18 @@ signed off, rebuilt exactly by `make signoff`.
 Open:
 
 * review finding E7: spare flops at the end of long leaf wires raise the
-  clock-pin slew to 57.4 ps at TT against 60 ps and widen the window at SS
-  from 51.3 to 63.5 ps;
+  clock-pin slew to 57.4 ps at TT against 60 ps and widen the window at
+  SS from 51.3 to 63.5 ps; release 1.2 leaves these figures as they were;
 * review finding E10: the 1.1 SDC views from byte-equal databases differ in
   the place of two SRAM derate lines, so they compare equal only by their
-  sorted lines;
+  sorted lines (the 1.2 views were not changed in this respect either);
 * review findings R21, R27, R28 and R29 of the clock distribution;
-* CI above its 20-minute aim: the last landing's CI took 1,526 s. Its flow
-  branch is the longer one: global placement alone took 16 min in run
-  `pass7` at twelve threads, using about two of them, and a faster CI would
-  need a placement unlike the release's; the test branch (the 1.0 and 1.1
-  bench, coverage and mutants) runs beside it;
+* CI time: the last landing's CI took 1,438 s. This landing adds the 1.2
+  set beside the 1.0 set and the flow (`make -j3 ci`, review finding M3);
+  its time is measured by the landing itself and is not yet known here;
+* run `pass8` was resumed once after the out-of-memory stop and took two
+  later commits of 1.2 files (`runs/pass8.rst`, section 1); a single
+  uninterrupted `make signoff` of this commit has not been run;
 * the limits of what was run: no antenna rules in the kit, no device-level
   LVS, SRAM views that are typical only, the DRC deck on a sample of windows
   (`doc/integration.rst`, section 8).
@@ -161,30 +221,34 @@ command, which the project needs and does not supply), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator,
 Icarus Verilog 13 and Python 3. The test command, which `.ci/run` calls, is:
 
-    make -j2 --output-sync=recurse ci
+    make -j3 --output-sync=recurse ci
 
-It runs two branches side by side. One regenerates and compares the cases, runs the model's self-test, the unit
+It runs three branches side by side. One regenerates and compares the cases, runs the model's self-test, the unit
 tests, the lane-count elaboration test and the lane clock-gate test with its
 self-test, runs the four-state simulation with
 its self-test, runs `signoff run signoff/rpe.toml --only
-lock,design,bench,coverage,mutants` and the same on the patched 1.1 sources
-with `signoff/rpe_eco.toml`; the other takes the flow through placement with the
+lock,design,bench,coverage,mutants`; the second runs the same on the
+patched 1.1 sources with `signoff/rpe_eco.toml` and then on the 1.2 sources
+with `signoff/rpe_metal.toml`; the third takes the flow through placement with the
 scan chains stitched, checks the floorplan and scan targets, and runs
 `signoff run --early` on the placed database.
 
-    make signoff
+    make signoff-all
 
 rebuilds the design from a clean checkout to GDS, with the ECO stage on the
 routed database, then builds the hand-off views, runs `signoff run
-signoff/rpe.toml` (both modes, every check) and the own checks of `tests/own/run.sh`: scan shift through every
-chain, the four-state simulation, the clock-arrival table at SS and FF, the
-hold-buffer and SLVT shares, utilization, the M7 reservation and the floorplan
-check. It takes about three hours (run `pass4`: 2 h 43 min at twelve threads, of
-which 50 minutes are detailed routing and 22 minutes the sign-off run). The `rebuilt`
+signoff/rpe.toml` (both modes, every check) and the own checks of
+`tests/own/run.sh`: scan shift through every chain, the four-state simulation,
+the clock-arrival table at SS and FF, the hold-buffer and SLVT shares,
+utilization, the M7 reservation and the floorplan check; it does the same for
+releases 1.1 and 1.2. `make signoff` is the same without the sign-off runs
+and own checks of 1.0 and 1.1 (see below). The 1.0 part alone took 2 h 43 min
+at twelve threads in run `pass4`, of which 50 minutes are detailed routing and
+22 minutes the sign-off run. The `rebuilt`
 check compares the committed LEF and Liberty with the views just built, so a
 run that changes the layout fails it until `make handoff-update` renews them.
-After `make signoff`, `signoff run signoff/rpe.toml --release` applies the
-release bars. `make signoff SIGNOFF_FLAGS=--record` renews
+After `make signoff`, `signoff run signoff/rpe_metal.toml --release` applies
+the release bars. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. `make handoff` builds the hand-off views into `build/handoff/`, and
 `make clock-table CLOCK_RUN=NAME` writes the clock-arrival table and `make
 clock-picture CLOCK_RUN=NAME` the clock-tree picture. Other targets are `make bench`,
@@ -192,7 +256,7 @@ clock-picture CLOCK_RUN=NAME` the clock-tree picture. Other targets are `make be
 `make early` and `make picture`. `build/` holds every result and may be a link
 to a cache folder.
 
-`make signoff` then goes on to release 1.1 (`make eco-signoff`): it applies
+`make signoff-all` goes on to release 1.1 (`make eco-signoff`): it applies
 the patches (`make eco-source`), synthesizes the 1.1 RTL (`make eco-synth`),
 runs the ECO's three sessions on the 1.0 final database (`make eco-layout`,
 about an hour at twelve threads), builds the 1.1 views into
@@ -205,4 +269,23 @@ minutes for its sign-off run, 53 minutes for the 1.1 layout and 19 for its
 sign-off run) and peaked at 39 GB of memory. `make eco-verify` runs the 1.1 bench, coverage
 and mutants alone, and `make eco-picture` draws `runs/layout_eco11.png`. To
 rebuild release 1.0 alone, run `make eco handoff full-signoff own-checks`
-(the 1.0 part of `make signoff`) at any commit, or check out `747d6ce`.
+(the 1.0 part of `make signoff-all`) at any commit, or check out `747d6ce`.
+
+Since release 1.2, `make signoff` rebuilds 1.0 (`make eco handoff`) and 1.1
+(`make eco-synth eco-layout eco-handoff`), holds both to the digests of run
+`pass7` (`make release-check`; `tests/release/checksums.py write` made the
+list), and then signs off 1.2 (`make metal-signoff`): it applies the four
+patches (`make metal-source`), synthesizes the 1.2 RTL (`make metal-synth`),
+runs the gate patch, the scratch routing rounds and the splice on the 1.1
+final database (`make metal-layout`, about 25 minutes), builds the views into
+`build/handoff12/` (`make metal-handoff`; `make metal-handoff-update` renews
+`handoff/1.2/`), and runs `signoff run signoff/rpe_metal.toml` beside the own
+checks (`make metal-own-checks`), the worst paths through the reused spares
+(`make metal-paths`) and the route check (`make metal-route-check`). Run
+`pass8` took 1 h 24 min until the out-of-memory stop and 2 h 33 min resumed (the 1.0 ECO stage run twice) of work at twelve threads (`runs/pass8.rst`). The
+sign-off runs and own checks of 1.0 and 1.1 moved to `make signoff-all`.
+`make metal-verify` runs the 1.2 bench, coverage and mutants alone, `make
+metal-endpoints` the slack at the changed registers on both databases, and
+`make metal-picture` draws `runs/layout_eco12.png`. To rebuild release 1.1
+alone, run `make eco eco-synth eco-layout` and the 1.1 targets above, or check
+out `98cd6db`.
