@@ -158,6 +158,9 @@ Closed in release 1.2:
 * `make signoff` rebuilding 1.0 and 1.1 against committed digests and signing
   off 1.2 (run `pass8`), every own check, the path report and the route check
   passing on the 1.2 database; SIGNOFF PASS with `--release` on run `pass8`'s build;
+* CI with the 1.2 bench, coverage and mutants beside the 1.0 and 1.1 sets and
+  the flow (`make -j3 ci`, review finding M3): the CI run of the landing of
+  `3b67c8f` passed in 1,608 s (26.8 minutes, against about 30);
 * `make signoff-all`, which also signs off `rpe` and `rpe_eco`. It was not
   run in this release; run `pass7` is the last sign-off of both.
 
@@ -204,9 +207,6 @@ Open:
   the place of two SRAM derate lines, so they compare equal only by their
   sorted lines (the 1.2 views were not changed in this respect either);
 * review findings R21, R27, R28 and R29 of the clock distribution;
-* CI time: the last landing's CI took 1,438 s. This landing adds the 1.2
-  set beside the 1.0 set and the flow (`make -j3 ci`, review finding M3);
-  its time is measured by the landing itself and is not yet known here;
 * run `pass8` was resumed once after the out-of-memory stop and took two
   later commits of 1.2 files (`runs/pass8.rst`, section 1); a single
   uninterrupted `make signoff` of this commit has not been run;
