@@ -424,7 +424,8 @@ that were found in the plan of the ECO and while it was carried out.
 The force bit of release 1.2 was reviewed as a metal-only ECO on the 1.1
 layout, with the same method. The table below gives the faults that were
 found in the plan of the ECO and while it was carried out (M5 to M7). The
-1.2 sign-off run of the covers is run ``pass8``.
+1.2 sign-off run of the covers is run ``pass8``; run ``pass9`` repeats
+it in one uninterrupted ``make signoff`` with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -52,6 +52,7 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``metal1``   1.2 ECO, sign-off   +40.6     0         +3.6       --        12   28 passed; corner spacing on new wires
 ``metal2``   1.2 ECO layout      --        --        --         --        0    21 of 21 nets routed; 10 spares used
 ``pass8``    make signoff, 1.2   +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe_metal``; equals ``metal2``
+``pass9``    make signoff, 1.2   +40.6     0         +3.6       --        0    one go at ``25195d3``; equals ``pass8``
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -131,3 +132,7 @@ The records are:
   rebuilt 1.0 and 1.1 databases, and the release run of 1.2 (summaries in
   ``reports/signoff_pass8_rpe_metal.txt``, ``reports/signoff_pass8_release.txt``
   and ``reports/own_checks_pass8.txt``).
+* ``pass9.rst``: one uninterrupted ``make signoff`` through the 1.2 change,
+  equal to run ``pass8``, and the release run of 1.2 on it (summaries in
+  ``reports/signoff_pass9_rpe_metal.txt``, ``reports/signoff_pass9_release.txt``
+  and ``reports/own_checks_pass9.txt``).

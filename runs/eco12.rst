@@ -27,7 +27,8 @@ records. Run ``metal1`` ran the scripts of ``60bb7a3`` with its working-tree
 changes, which ``bbdbf02`` committed, and was signed off with them (28
 passed, ``routing``, ``drc`` and ``record`` failed, section 3). Run ``metal2``
 ran the scripts of ``bdccd4d``. Run ``pass8`` (``pass8.rst``) repeats run
-``metal2``'s layout byte for byte from ``make signoff``.
+``metal2``'s layout byte for byte from ``make signoff``, and so does run
+``pass9`` (``pass9.rst``), one uninterrupted ``make signoff``.
 
 2. Gate patch
 =============

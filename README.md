@@ -24,25 +24,28 @@ routed again.
 
 ![Routed layout of release 1.2, reused spares in red and spares left in green, run metal2](runs/layout_eco12_small.png)
 
-**Release 1.2 is signed off on run `pass8`, with the design files of
-`3511e48`** (RTL and bench patches, ECO scripts, configuration and views). Run `pass8`
-(`runs/pass8.rst`) is `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from
-a clean clone with an empty build folder. It rebuilt releases 1.0 and 1.1,
-whose final databases and views equal run `pass7`'s by the committed digests
-(`tests/release/checksums.txt`, `make release-check`), applied the 1.2 change
-and gave **SIGNOFF PASS** for `rpe_metal` (30 passed, `frozen`
-with base layers and clock tree among them, and `equiv`); every own check, the
-worst-path report through the new logic and the route check pass on the 1.2
-database (`runs/reports/signoff_pass8_rpe_metal.txt`,
-`runs/reports/own_checks_pass8.txt`). `signoff run signoff/rpe_metal.toml --release` on run `pass8`'s build then gave **SIGNOFF PASS**, 31 passed and 3 with nothing to judge (antenna, levels, faults) (`runs/reports/signoff_pass8_release.txt`). Run `pass8` did not
-run in one go: its first start, from `bbdbf02`, was ended by the kernel's
-out-of-memory killer in the 1.0 flow's ECO stage, while the splice session
-of run `metal2` ran beside it; the same clone, brought to `bdccd4d` (changes to the
-1.2 scripts only), resumed it with `make signoff` on the same build, and was
-brought to `3511e48` (the 1.2 views) before its 1.2 stage. The 1.2 layout of
-run `pass8` equals run `metal2`'s byte for byte. No cell moved: 0 added, 0
-removed, 0 resized, 0 moved, and 21 nets routed again, the 21 that the
-change touched.
+**Release 1.2 is signed off on run `pass9`, with the design files of
+`3511e48`** (RTL and bench patches, ECO scripts, configuration and views).
+Run `pass9` (`runs/pass9.rst`) is one uninterrupted `make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of `25195d3` (the
+design files of `3511e48`; the later commits add records, documents and the
+`metal-endpoints` report target, which `make signoff` does not run) with an
+empty build folder: 3 h 49 min, exit status 0. It rebuilt releases 1.0 and
+1.1, whose final databases and views equal run `pass7`'s by the committed
+digests (`tests/release/checksums.txt`, `make release-check`, 24 of 24),
+applied the 1.2 change and gave **SIGNOFF PASS** for `rpe_metal` (30
+passed, `frozen` with base layers and clock tree among them, and `equiv`);
+every own check, the worst-path report through the new logic and the route
+check pass on the 1.2 database (`runs/reports/signoff_pass9_rpe_metal.txt`,
+`runs/reports/own_checks_pass9.txt`). `signoff run signoff/rpe_metal.toml
+--release` on run `pass9`'s build then gave **SIGNOFF PASS**, 31 passed and 3
+with nothing to judge (antenna, levels, faults)
+(`runs/reports/signoff_pass9_release.txt`). The 1.2 layout and views of run
+`pass9` equal those of runs `pass8` and `metal2` byte for byte. No cell
+moved: 0 added, 0 removed, 0 resized, 0 moved, and 21 nets routed again, the
+21 that the change touched. Run `pass8` (`runs/pass8.rst`), the first
+`make signoff` through 1.2, was resumed once after an out-of-memory stop; run
+`pass9` repeats it in one go.
 
 **Release 1.1 is commit `98cd6db`, signed off on run `pass7`.** Run `pass7`
 (`runs/pass7.rst`) is one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
@@ -88,18 +91,20 @@ synthesized netlist and a 1.6:1 aspect give is fixed with it:
 ## Targets and results
 
 Figures name their run; the runs are recorded in `runs/`. Release 1.2's
-figures come from run `pass8` (`make signoff`, `runs/pass8.rst`) and its
-release run; its layout equals run `metal2`'s byte for byte, so the figures of
-`runs/eco12.rst` hold for it. Release 1.1's figures come from run `pass7`
+figures come from run `pass9` (`make signoff`, `runs/pass9.rst`) and its
+release run, which repeat run `pass8`'s figures; its layout equals runs
+`pass8`'s and `metal2`'s byte for byte, so the figures of `runs/eco12.rst`
+hold for it. Release 1.1's figures come from run `pass7`
 (`make signoff` at `98cd6db`) and its release run, and release 1.0's from run
 `pass4` and its release run, which runs `pass5` and `pass7` repeat; run
-`pass8` rebuilt both databases equal to run `pass7`'s. `runs/signoff.csv`
-holds the three sets (`rpe_metal` rows from run `pass8`, `rpe_eco` rows from
+`pass8` and `pass9` rebuilt both databases equal to run `pass7`'s. `runs/signoff.csv`
+holds the three sets (`rpe_metal` rows from run `pass8`, which run `pass9`
+wrote again unchanged, `rpe_eco` rows from
 run `pass7`, `rpe` rows unchanged since run `pass4`). Measured figures were produced by
 the design files of `3511e48` (1.2) and by commits `98cd6db` (1.1) and
 `747d6ce` (1.0).
 
-| Target | Specification | Release 1.2 (`pass8`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
+| Target | Specification | Release 1.2 (`pass9`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
 | Frozen 1.0 layout | no 1.0 cell moved, removed or resized | -- | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
@@ -156,8 +161,10 @@ Closed in release 1.2:
   placement, base layers, clock tree, pins, pin order, outline), its views
   in `handoff/1.2/` and its rows in `runs/signoff.csv`;
 * `make signoff` rebuilding 1.0 and 1.1 against committed digests and signing
-  off 1.2 (run `pass8`), every own check, the path report and the route check
-  passing on the 1.2 database; SIGNOFF PASS with `--release` on run `pass8`'s build;
+  off 1.2 in one uninterrupted run (run `pass9`, after run `pass8`, which was
+  resumed once), every own check, the path report and the route check
+  passing on the 1.2 database; SIGNOFF PASS with `--release` on the builds of
+  runs `pass8` and `pass9`;
 * CI with the 1.2 bench, coverage and mutants beside the 1.0 and 1.1 sets and
   the flow (`make -j3 ci`, review finding M3): the CI run of the landing of
   `3b67c8f` passed in 1,608 s (26.8 minutes, against about 30);
@@ -207,9 +214,6 @@ Open:
   the place of two SRAM derate lines, so they compare equal only by their
   sorted lines (the 1.2 views were not changed in this respect either);
 * review findings R21, R27, R28 and R29 of the clock distribution;
-* run `pass8` was resumed once after the out-of-memory stop and took two
-  later commits of 1.2 files (`runs/pass8.rst`, section 1); a single
-  uninterrupted `make signoff` of this commit has not been run;
 * the limits of what was run: no antenna rules in the kit, no device-level
   LVS, SRAM views that are typical only, the DRC deck on a sample of windows
   (`doc/integration.rst`, section 8).
@@ -282,7 +286,8 @@ final database (`make metal-layout`, about 25 minutes), builds the views into
 `handoff/1.2/`), and runs `signoff run signoff/rpe_metal.toml` beside the own
 checks (`make metal-own-checks`), the worst paths through the reused spares
 (`make metal-paths`) and the route check (`make metal-route-check`). Run
-`pass8` took 1 h 24 min until the out-of-memory stop and 2 h 33 min resumed (the 1.0 ECO stage run twice) of work at twelve threads (`runs/pass8.rst`). The
+`pass9` took 3 h 49 min at twelve threads in one go, with a peak resident
+set of 39.2 GB (`runs/pass9.rst`): nothing heavy may run beside it. The
 sign-off runs and own checks of 1.0 and 1.1 moved to `make signoff-all`.
 `make metal-verify` runs the 1.2 bench, coverage and mutants alone, `make
 metal-endpoints` the slack at the changed registers on both databases, and
