@@ -135,4 +135,7 @@ The records are:
 * ``pass9.rst``: one uninterrupted ``make signoff`` through the 1.2 change,
   equal to run ``pass8``, and the release run of 1.2 on it (summaries in
   ``reports/signoff_pass9_rpe_metal.txt``, ``reports/signoff_pass9_release.txt``
-  and ``reports/own_checks_pass9.txt``).
+  and ``reports/own_checks_pass9.txt``), and the sign-off runs and own checks
+  of 1.0 and 1.1 that ``make signoff-all`` adds, on the same build
+  (``reports/signoff_pass9_rpe.txt``, ``reports/signoff_pass9_rpe_eco.txt``,
+  ``reports/own_checks_pass9_1_0_1_1.txt``).

@@ -92,3 +92,33 @@ faults), ``record`` among the passed with 18 of 18 figures within 2% of the
 ended: bench 16 of 16, coverage 99.07% of lines and 98.08% of branches,
 mutants 30 of 30 and 19 of 20 (survivor 92, as in 1.1), gate simulation 24
 of 24, and the physical checks as in section 3.
+
+5. The parts that ``make signoff-all`` adds
+===========================================
+
+After the release run, the targets that ``make signoff-all`` adds to ``make
+signoff`` ran on the same build, in the same clone:
+``make -j2 NUM_CORES=12 full-signoff own-checks`` (07:01 to 07:21, exit
+status 0), then ``make -j3 NUM_CORES=12 eco-full-signoff eco-own-checks
+eco-paths`` (07:21 to 07:42, exit status 0). ``make signoff-all`` as one
+command was not run; its ``make signoff`` part is section 1.
+
+============================  =================================================
+Part                          Result
+============================  =================================================
+``signoff/rpe.toml``          SIGNOFF PASS, 30 passed; not applicable: frozen,
+                              antenna, levels, faults
+                              (``reports/signoff_pass9_rpe.txt``)
+``signoff/rpe_eco.toml``      SIGNOFF PASS, 31 passed; not applicable: antenna,
+                              levels, faults (``reports/signoff_pass9_rpe_eco.txt``)
+own checks of 1.0 and 1.1     all pass (``reports/own_checks_pass9_1_0_1_1.txt``)
+1.1 new-logic paths           worst 16.2 ps (``func``, FF)
+============================  =================================================
+
+Without ``--record``, both runs judged ``record``: 18 of 18 figures within
+2% of the ``rpe`` and ``rpe_eco`` rows of ``runs/signoff.csv`` (runs
+``pass4`` and ``pass7``). Their lines equal those of run ``pass7``'s
+sign-off runs but for the times, the order of the checks and ``record``,
+which run ``pass7`` wrote; the own checks and paths of both releases equal
+run ``pass7``'s line for line (insertion 316.9 ps and window 51.3 ps at SS
+for 1.0; 329.2 ps and 63.5 ps for 1.1).

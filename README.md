@@ -96,8 +96,9 @@ release run, which repeat run `pass8`'s figures; its layout equals runs
 `pass8`'s and `metal2`'s byte for byte, so the figures of `runs/eco12.rst`
 hold for it. Release 1.1's figures come from run `pass7`
 (`make signoff` at `98cd6db`) and its release run, and release 1.0's from run
-`pass4` and its release run, which runs `pass5` and `pass7` repeat; run
-`pass8` and `pass9` rebuilt both databases equal to run `pass7`'s. `runs/signoff.csv`
+`pass4` and its release run, which runs `pass5`, `pass7` and `pass9` repeat;
+runs `pass8` and `pass9` rebuilt both databases equal to run `pass7`'s, and
+run `pass9` signed both off again with run `pass7`'s figures. `runs/signoff.csv`
 holds the three sets (`rpe_metal` rows from run `pass8`, which run `pass9`
 wrote again unchanged, `rpe_eco` rows from
 run `pass7`, `rpe` rows unchanged since run `pass4`). Measured figures were produced by
@@ -168,8 +169,14 @@ Closed in release 1.2:
 * CI with the 1.2 bench, coverage and mutants beside the 1.0 and 1.1 sets and
   the flow (`make -j3 ci`, review finding M3): the CI run of the landing of
   `3b67c8f` passed in 1,608 s (26.8 minutes, against about 30);
-* `make signoff-all`, which also signs off `rpe` and `rpe_eco`. It was not
-  run in this release; run `pass7` is the last sign-off of both.
+* the sign-off of `rpe` and `rpe_eco` that `make signoff-all` adds: its
+  targets (`full-signoff`, `own-checks`, `eco-full-signoff`,
+  `eco-own-checks`, `eco-paths`) ran on run `pass9`'s build after its `make
+  signoff` and release run, and gave SIGNOFF PASS for `rpe` (30 passed) and
+  `rpe_eco` (31 passed), each with `record` within 2% of its rows, and every
+  own check and path report of both releases passing with run `pass7`'s
+  figures (`runs/pass9.rst`, section 5). `make signoff-all` as one command
+  was not run;
 
 Closed in release 1.1:
 
