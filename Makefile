@@ -453,3 +453,123 @@ clock-picture:
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash -threads 4 \
 	  flow/scripts/clock_picture.tcl > build/picture/clock_picture.log 2>&1 \
 	  || { tail -20 build/picture/clock_picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Release 2.0: the 1.2 function in the compact outline
+# ---------------------------------------------------------------------------
+
+# Nothing above this section changes for 2.0, and tests/release/inputs.txt
+# holds the digests of every file that the 1.x builds read, this Makefile's
+# text above this section among them.
+COMPACT_FINAL   := build/flow/compact_eco/results/asap7/rpe/compact_eco
+COMPACT_RESULTS := build/flow/compact/results/asap7/rpe/compact
+COMPACT_CONFIG  := signoff/rpe_compact.toml
+COMPACT_HANDOFF := build/handoff20
+
+.PHONY: compact-source compact-place compact-layout compact-check compact-early compact-bare compact-unit-area \
+        compact-handoff compact-handoff-update compact-full-signoff compact-own-checks compact-picture \
+        compact-clock-table signoff-compact release-inputs release-inputs-update ci-compact ci-compact-releases \
+        ci-2
+
+# The 1.2 source copy, rewritten only where its content changes, so that a
+# finished stage stays current
+compact-source:
+	rm -rf build/compact/src
+	mkdir -p build/compact/src $(METAL_SRC)
+	cp -a rtl tb build/compact/src/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d build/compact/src < $$patch || exit 1; done
+	rsync -rc --delete build/compact/src/ $(METAL_SRC)/
+
+compact-place: compact-source
+	$(MAKE) -C compact place NUM_CORES=$(NUM_CORES)
+
+compact-layout: compact-source
+	$(MAKE) -C compact eco NUM_CORES=$(NUM_CORES)
+
+compact-check:
+	$(MAKE) -C compact check NUM_CORES=$(NUM_CORES)
+
+compact-early:
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/compact_early
+
+# The bare floorplan with its taps, before any placement (review finding C1)
+compact-bare:
+	$(MAKE) -C compact floorplan NUM_CORES=$(NUM_CORES)
+	mkdir -p build/compact
+	CHECK_ODB=$(COMPACT_RESULTS)/2_floorplan.odb openroad -exit -no_init -no_splash \
+	  compact/scripts/check_bare.tcl > build/compact/check_bare.log 2>&1 || { tail -20 build/compact/check_bare.log; exit 1; }
+	grep 'FLW-1220' build/compact/check_bare.log
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_RESULTS)/2_floorplan.odb -j $(NUM_CORES) --out build/signoff/compact_bare
+
+# Per-unit area of the 1.2 source, from a synthesis that keeps the hierarchy
+compact-unit-area: compact-source
+	$(MAKE) -C flow synth VARIANT=synth12h RTL_DIR=$(METAL_SRC)/rtl NUM_CORES=$(NUM_CORES) \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+	$(MAKE) -C flow synth VARIANT=synth12 RTL_DIR=$(METAL_SRC)/rtl NUM_CORES=$(NUM_CORES)
+	$(PYTHON) compact/scripts/unit_area.py build/flow/synth12h/reports/asap7/rpe/synth12h/synth_stat.txt \
+	  build/flow/synth12/reports/asap7/rpe/synth12/synth_stat.txt compact/unit_area.rpt
+
+# Views of the final layout. The SDC views come from the derivative's own
+# script, which writes them in a stable line order.
+compact-handoff:
+	$(MAKE) $(addprefix $(COMPACT_HANDOFF)/,rpe.gds rpe.v rpe.lef rpe_slow.spef rpe_fast.spef rpe_slow.lib rpe_fast.lib) \
+	  FINAL=$(COMPACT_FINAL) HANDOFF=$(COMPACT_HANDOFF)
+	$(MAKE) $(COMPACT_HANDOFF)/rpe_func.sdc $(COMPACT_HANDOFF)/rpe_shift.sdc
+
+$(COMPACT_HANDOFF)/rpe_%.sdc: $(COMPACT_HANDOFF)/rpe_slow.spef compact/scripts/handoff_sdc.tcl
+	sdc=flow/constraints/rpe_$*.sdc; [[ $* == shift ]] && sdc=eco/constraints/rpe_shift.sdc; \
+	$(call handoff_session,HANDOFF_ODB=$(COMPACT_FINAL)/6_final.odb HANDOFF_SPEF_SLOW=$(COMPACT_HANDOFF)/rpe_slow.spef \
+	  HANDOFF_SPEF_FAST=$(COMPACT_HANDOFF)/rpe_fast.spef HANDOFF_SDC=$$sdc HANDOFF_SDC_OUT=$@ \
+	  $(HANDOFF_RUN) compact/scripts/handoff_sdc.tcl,$(COMPACT_HANDOFF)/rpe_$*_sdc.log)
+
+compact-handoff-update: compact-handoff
+	mkdir -p handoff/2.0
+	cp $(COMPACT_HANDOFF)/rpe.lef $(COMPACT_HANDOFF)/rpe_slow.lib $(COMPACT_HANDOFF)/rpe_fast.lib handoff/2.0/
+
+compact-full-signoff: compact-source
+	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/compact
+
+compact-own-checks:
+	RTL_DIR=$(CURDIR)/$(METAL_SRC)/rtl bash compact/own_checks.sh $(COMPACT_FINAL) build/own20
+
+compact-clock-table:
+	$(MAKE) clock-table FINAL=$(COMPACT_FINAL) CLOCK_RUN=$(CLOCK_RUN) CLOCK_BUILD=build/clock_table20
+
+compact-picture:
+	$(MAKE) picture PICTURE_ODB=$(or $(PICTURE_ODB),$(COMPACT_RESULTS)/3_place.odb) PICTURE_NAME=$(or $(PICTURE_NAME),compact_place)
+
+# Release 2.0 from a clean checkout to GDS, views and sign-off, with every
+# own check on its database
+signoff-compact: compact-layout
+	status=0; \
+	$(MAKE) compact-handoff || status=1; \
+	$(MAKE) -k -j2 --output-sync=target compact-full-signoff compact-own-checks || status=1; \
+	exit $$status
+
+# Digests of every input of the 1.x builds
+release-inputs:
+	$(PYTHON) tests/release/inputs.py check tests/release/inputs.txt
+
+release-inputs-update:
+	$(PYTHON) tests/release/inputs.py write tests/release/inputs.txt
+
+# The 2.0 flow through placement, its early sign-off and the floorplan check
+ci-compact:
+	$(MAKE) compact-bare
+	$(MAKE) -C compact place NUM_CORES=$(NUM_CORES)
+	$(MAKE) compact-check
+	$(MAKE) compact-early
+
+# The 1.2 set reads the source copy that the 2.0 flow synthesizes, so it is
+# made once, before both start
+ci-compact-releases:
+	$(MAKE) eco-verify NUM_CORES=$(CI_TEST_CORES)
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_TEST_CORES) \
+	  --out build/signoff/metal_verify
+
+# The test command: the 1.0 tests, the 1.1 and 1.2 sets and the 2.0 flow
+# side by side, then the input digests (make ci-2)
+ci-2:
+	$(MAKE) compact-source
+	$(MAKE) -j3 --output-sync=recurse ci-tests ci-compact-releases ci-compact
+	$(MAKE) release-inputs

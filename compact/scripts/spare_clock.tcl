@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------------------
+# spare_clock.tcl    Clock arrival and slew of the spare flops
+# ---------------------------------------------------------------------------
+
+set flow_scripts [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow scripts]
+source [file join $flow_scripts own_load.tcl]
+check::begin spare_clock
+
+check::run {
+  set block [check::read_odb]
+  check::read_corner_libs
+  check::read_timing
+
+  # Arrival as the mean of the early and late rise, and the late slew, at
+  # every flop clock pin of clk
+  set spares {}
+  set others {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFH|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet "[string map {\\ \\\\} [$inst getName]]/CLK"]
+    if {$pin eq ""} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    set slew  [get_property $pin slew_max_rise]
+    if {$early eq "" || $late eq "" || $slew eq ""} continue
+    set entry [list [$inst getName] [expr {($early + $late) / 2.0}] $slew]
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $entry
+    } else {
+      lappend others $entry
+    }
+  }
+  if {![llength $spares] || ![llength $others]} {
+    error "[llength $spares] spare flops and [llength $others] other flops with a clock arrival"
+  }
+
+  set arrivals [lmap entry $others {lindex $entry 1}]
+  set slews    [lmap entry $others {lindex $entry 2}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest   [tcl::mathfunc::max {*}$arrivals]
+  set mean     [expr {([join $arrivals +]) / [llength $arrivals]}]
+  set top_slew [tcl::mathfunc::max {*}$slews]
+
+  check::line [format "%-34s %8d" "other flops" [llength $others]]
+  check::line [format "%-34s %8.1f to %.1f ps, mean %.1f ps" "their arrival" $earliest $latest $mean]
+  check::line [format "%-34s %8.1f ps" "their highest clock-pin slew" $top_slew]
+  check::line ""
+  check::line [format "%-28s %10s %10s %10s" "spare flop" "arrival" "from mean" "slew"]
+  set outside {}
+  set spare_slew 0.0
+  foreach entry [lsort -index 0 $spares] {
+    lassign $entry name arrival slew
+    check::line [format "%-28s %10.1f %+10.1f %10.1f" $name $arrival [expr {$arrival - $mean}] $slew]
+    if {$arrival < $earliest || $arrival > $latest || $slew > $top_slew} {
+      lappend outside $name
+    }
+    set spare_slew [expr {max($spare_slew, $slew)}]
+  }
+  check::line ""
+  check::line "[llength $spares] spare flops; outside the other flops' arrival range or above their slew: [llength $outside] $outside"
+  check::finish [expr {![llength $outside]}] [format "spares=%d,spare_slew=%.1fps,flop_slew=%.1fps" \
+                                                [llength $spares] $spare_slew $top_slew]
+}

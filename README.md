@@ -232,17 +232,23 @@ command, which the project needs and does not supply), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator,
 Icarus Verilog 13 and Python 3. The test command, which `.ci/run` calls, is:
 
-    make -j3 --output-sync=recurse ci
+    make ci-2
 
-It runs three branches side by side. One regenerates and compares the cases, runs the model's self-test, the unit
+It makes the 1.2 source copy once and then runs three branches side by
+side. One regenerates and compares the cases, runs the model's self-test, the unit
 tests, the lane-count elaboration test and the lane clock-gate test with its
 self-test, runs the four-state simulation with
 its self-test, runs `signoff run signoff/rpe.toml --only
 lock,design,bench,coverage,mutants`; the second runs the same on the
 patched 1.1 sources with `signoff/rpe_eco.toml` and then on the 1.2 sources
-with `signoff/rpe_metal.toml`; the third takes the flow through placement with the
-scan chains stitched, checks the floorplan and scan targets, and runs
-`signoff run --early` on the placed database.
+with `signoff/rpe_metal.toml`; the third takes the release 2.0 flow to its
+bare floorplan, checks it with its taps (`check_placement` and `signoff run
+--early`), places it with the spares and scan chains, checks the floorplan,
+region and scan targets and runs `signoff run --early` on the placed
+database. Last, `make release-inputs` compares every input of the 1.x builds
+with the committed digest list (`tests/release/inputs.txt`). The earlier
+test command, `make -j3 ci`, with the 1.0 flow in place of the 2.0 one, is
+kept for the 1.x releases.
 
     make signoff-all
 
