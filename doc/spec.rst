@@ -639,3 +639,63 @@ Standard cells at synthesis                93,624 cells, 11,143.2 um2
 Macros                                     22 SRAMs, 22,160.5 um2
 Utilization at the synthesized netlist     52.00%
 =========================================  ============================
+
+7.5 Compact derivative
+----------------------
+
+Release 2.0 is a new layout of the release 1.2 function in a smaller slot of
+the chip floorplan: the same four edges and interfaces, a 1.6:1 rectangle at
+65% starting utilization and a die of at most 53,800 um2. Its netlist is the
+1.2 source copy synthesized with the 1.2 settings (``synth12``), and every
+other target of this specification stands. Release 1.2 stays the design for
+the 66,840 um2 slot.
+
+The core is 65% utilization of the measured cell area plus the macros, at
+1.6:1, snapped down to whole sites and rows. The die margin is eight rows
+(2.16 um) on every side, which holds the pins and the outer straps and keeps
+the SRAMs that stand on the south core edge with their pins on M4 tracks. At
+this margin the die limit allows at most 11,484 um2 of cells, and the outline
+script stops above that. The table below gives the derivation (make
+``compact-place``, report ``2_outline.rpt``).
+
+=========================================  ============================
+Figure                                     Value
+=========================================  ============================
+Standard cells at synthesis                92,687 cells, 11,007.9 um2
+Macros                                     22 SRAMs, 22,160.5 um2
+Cell-area ceiling of the die limit         11,484.3 um2
+Core                                       285.714 x 178.470 um
+Die                                        290.034 x 182.790 um
+Die area                                   53,015.3 um2 (at most 53,800)
+Utilization at the synthesized netlist     65.05%
+Strip above the macro columns              8.85 um
+=========================================  ============================
+
+The regions of the 1.0 floorplan are kept, and each channel is sized from the
+cell area of the units that it holds. The flat netlist keeps no unit names on
+its logic cells, so the areas come from a synthesis of the same source that
+keeps the hierarchy, scaled to the flat total (``compact/unit_area.rpt``).
+The table below gives the regions from west to east.
+
+==================  ==========  ============  ====================================
+Region              Width (um)  Cells (um2)   Contents
+==================  ==========  ============  ====================================
+west strip          15.0        little        ``orx`` input registers
+capture channel     34.0        3,575         capture and correlator
+centre              77.4        5,209         weights, gain, excitations and
+                                              accumulation SRAMs, tracker,
+                                              corrector, power unit, ports,
+                                              registers, ring node
+lane channels       2 x 22.0    2,233         the two evaluator lanes
+east strip          15.0        little        ``wt`` and ``res`` port registers
+==================  ==========  ============  ====================================
+
+The capture channel of 1.0 (25 um) would be about 75% full at this height, so
+it widens to 34 um at the centre's cost. The centre is then too narrow for the
+accumulation SRAM to stand on the south edge beside the die middle, so it
+hangs below the excitation SRAMs against the steering banks, and the south
+edge from the east capture column to the first steering column is free for the
+clock pin and the ring and test ports. The strip above the columns is 8.85 um
+(32 full-width rows), since the stacked SRAMs stand two rows apart. The M5 and
+M9 straps are centred on the core, so that no edge lies farther from a strap
+than the other.

@@ -23,18 +23,37 @@ check::run {
     }
   }
 
-  # Logic at the default activity. Each SRAM carries its Liberty power at
-  # 1 GHz or its specified figure, whichever is higher.
+  # Each SRAM carries its Liberty power at 1 GHz or its specified figure,
+  # whichever is higher. The logic takes its power at the default activity,
+  # scaled to the logic total of the workload (IR_LOGIC_MW), because the
+  # default activity toggles every flop and gate far more than the workload.
   set sram_watts {fakeram_256x64 2.82e-3 fakeram_256x128 3.02e-3 fakeram7_64x256 2.85e-3 fakeram7_64x28 2.82e-3}
+  set scene [sta::cmd_scene]
+  set logic_target [expr {[check::env_number IR_LOGIC_MW 22.7] / 1000.0}]
+  set logic_default 0.0
+  set logic {}
   set srams 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $sram_watts $master]} {
-      psm::set_inst_power $inst [sta::cmd_scene] [dict get $sram_watts $master]
+  foreach cell [get_cells *] {
+    set inst   [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[dict exists $sram_watts [$master getName]]} {
+      psm::set_inst_power $inst $scene [dict get $sram_watts [$master getName]]
       incr srams
+    } elseif {![$master isBlock]} {
+      set watts [lindex [sta::instance_power $cell $scene] 3]
+      set logic_default [expr {$logic_default + $watts}]
+      lappend logic $inst $watts
     }
   }
-  check::line "$srams SRAMs at their specified power, logic at the default activity"
+  if {$logic_default <= 0.0} {
+    error "no logic power at the default activity"
+  }
+  set scale [expr {$logic_target / $logic_default}]
+  foreach {inst watts} $logic {
+    psm::set_inst_power $inst $scene [expr {$watts * $scale}]
+  }
+  check::line [format "%d SRAMs at their specified power, logic %.1f mW at the default activity scaled by %.4f to %.1f mW" \
+                 $srams [expr {1000 * $logic_default}] $scale [expr {1000 * $logic_target}]]
 
   set voltages [file rootname $::env(REPORT)]_$rail.csv
   analyze_power_grid -net $rail -voltage_file $voltages

@@ -6,9 +6,39 @@ set flow_scripts [file join [file dirname [file dirname [file dirname [file norm
 source [file join $flow_scripts own_load.tcl]
 check::begin spare_clock
 
+# The common setup knows SS and FF. At TT, where the slew limit is judged,
+# the typical views of the same cells are read here.
+proc read_typical_libs {} {
+  source [check::platform_dir]/liberty_suppressions.tcl
+  set lib_dir [check::platform_dir]/lib/NLDM
+  set files [check::sram_lib_files]
+  foreach flavour {L R SL} {
+    foreach template {
+      AO_%sVT_TT_nldm_211120.lib.gz
+      INVBUF_%sVT_TT_nldm_220122.lib.gz
+      OA_%sVT_TT_nldm_211120.lib.gz
+      SEQ_%sVT_TT_nldm_220123.lib
+      SIMPLE_%sVT_TT_nldm_211120.lib.gz
+    } {
+      lappend files $lib_dir/asap7sc7p5t_[format $template $flavour]
+    }
+  }
+  foreach file $files {
+    if {![file isfile $file]} {
+      error "missing Liberty file $file"
+    }
+    read_liberty $file
+  }
+  check::line [format "%-12s %s, %d Liberty files" corner typical [llength $files]]
+}
+
 check::run {
   set block [check::read_odb]
-  check::read_corner_libs
+  if {$::env(CHECK_CORNER) eq "typical"} {
+    read_typical_libs
+  } else {
+    check::read_corner_libs
+  }
   check::read_timing
 
   # Arrival as the mean of the early and late rise, and the late slew, at
