@@ -515,3 +515,77 @@ it in one uninterrupted ``make signoff`` with the same figures.
        scratch session fails on any violation that the router leaves.
      - the scratch route of the 1.2 run, with no violation left, and
        ``metal-route-check``
+
+6. Release 2.0
+==============
+
+The plan of the compact derivative (release 2.0) was reviewed against the
+requirements and the rest of the plan before its first run. The table below
+gives the five findings (C1 to C5), the change that each led to and the test
+or run that covers it. C5 was rejected, and its row gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At 65% the core is about 179 um tall, so the 168 um macro columns
+       leave a strip of about 10 um. The fallback of steering banks in rows
+       cannot be placed, since a bank has all of its pins on one 84 um side
+       and two rows leave no room for the lane channels.
+     - high
+     - The columns are the plan. The strip's rows run the full core width
+       and take taps at the flow's pitch. The bare floorplan with its taps is
+       checked before any placement. The strip is 8.85 um (32 rows), since
+       the stacked SRAMs stand two rows apart.
+     - ``check_placement`` and ``signoff run --early`` on the bare floorplan
+       in CI (``make compact-bare``), first in run ``compact1``;
+       ``placement`` of ``rpe_compact`` in the release run
+   * - C2
+     - With the 1.0 margins the die is about 53,745 um2, 0.1% under the
+       limit, and rounding the core up reaches the limit.
+     - medium
+     - The margins are eight rows (2.16 um) on every side, the core snaps
+       down to whole sites and rows, and the outline script stops when the
+       cell area is above the ceiling that the limit gives (11,484 um2).
+       The die is 53,015.3 um2.
+     - ``die_area_um2`` of ``rpe_compact``; the floorplan check, which
+       failed on the 1.0 outline, and the outline script, which stopped at a
+       52,000 um2 limit (``runs/compact_floorplan.rst``, section 1)
+   * - C3
+     - Average density hides a full capture channel, and the cell power
+       density rises by about 44%, so the worst IR drop may move into the
+       logic.
+     - medium
+     - Each channel is sized from the per-unit area (capture channel 34 um),
+       the floorplan check holds each region's fill under 70%, and the drop
+       of each region was read before placement closure. The M5 and M9
+       straps are centred on the core.
+     - ``region_fill`` of the floorplan check (29 to 56% in run
+       ``compact3``); the first grid runs (``runs/compact_floorplan.rst``,
+       section 3) and ``ir`` of ``rpe_compact``
+   * - C4
+     - With the 1.x chain moved out of ``make signoff``, no ECO script would
+       run after a clean checkout, and a 2.0 change to a shared procedure
+       would move a 1.x database unseen.
+     - medium
+     - ``make signoff`` keeps the 1.x chain and ``rpe_metal``, and ``make
+       signoff-compact`` builds 2.0. The derivative has its own copy of every
+       procedure that it changes and edits no input of the 1.x builds.
+     - ``make release-inputs`` in CI against ``tests/release/inputs.txt``,
+       seen to fail on a changed input; ``make release-check`` in ``make
+       signoff``
+   * - C5
+     - A bare ``*`` in the locked pending list reads as a row that covers no
+       item, or as one that makes every failure pending.
+     - rejected
+     - No change. The locked list only bounds the rows that the project's
+       own list may hold and makes nothing pending by itself. The project's
+       list (``signoff/pending``) holds no row for 2.0, and none for
+       ``rpe``, ``rpe_eco`` or ``rpe_metal``.
+     - the ``lock`` check of ``rpe_compact`` with the lock in place

@@ -45,20 +45,35 @@ check::run {
   # every flop clock pin of clk
   set spares {}
   set others {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFFH|DHL|DLL)} [[$inst getMaster] getName]]} continue
-    set pin [get_pins -quiet "[string map {\\ \\\\} [$inst getName]]/CLK"]
-    if {$pin eq ""} continue
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    set slew  [get_property $pin slew_max_rise]
-    if {$early eq "" || $late eq "" || $slew eq ""} continue
-    set entry [list [$inst getName] [expr {($early + $late) / 2.0}] $slew]
-    if {[string match spare_* [$inst getName]]} {
+  set unclocked {}
+  foreach cell [get_cells *] {
+    if {![regexp {^(SDFH|DFFH|DHL|DLL)} [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    set pin [$cell find_pin CLK]
+    if {$pin eq "NULL" || $pin eq ""} {
+      lappend unclocked $name
+      continue
+    }
+    set values {}
+    foreach property {arrival_min_rise arrival_max_rise slew_max_rise} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value]} break
+      lappend values [expr {1e12 * [sta::time_ui_sta $value]}]
+    }
+    if {[llength $values] != 3} {
+      lappend unclocked $name
+      continue
+    }
+    lassign $values early late slew
+    set entry [list $name [expr {($early + $late) / 2.0}] $slew]
+    if {[string match spare_* $name]} {
       lappend spares $entry
     } else {
       lappend others $entry
     }
+  }
+  if {[llength $unclocked]} {
+    error "[llength $unclocked] flop clock pins without an arrival: [lrange $unclocked 0 4]"
   }
   if {![llength $spares] || ![llength $others]} {
     error "[llength $spares] spare flops and [llength $others] other flops with a clock arrival"
@@ -68,7 +83,9 @@ check::run {
   set slews    [lmap entry $others {lindex $entry 2}]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest   [tcl::mathfunc::max {*}$arrivals]
-  set mean     [expr {([join $arrivals +]) / [llength $arrivals]}]
+  set total 0.0
+  foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+  set mean     [expr {$total / [llength $arrivals]}]
   set top_slew [tcl::mathfunc::max {*}$slews]
 
   check::line [format "%-34s %8d" "other flops" [llength $others]]
