@@ -56,7 +56,7 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(COMPACT_DIR)/scripts/spares.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(COMPACT_DIR)/scripts/spares.tcl $(COMPACT_DIR)/scripts/scan_stitch.tcl
 	$(ORFS) do-place
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb

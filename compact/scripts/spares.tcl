@@ -23,4 +23,18 @@ foreach net [$spare_block getNets] {
   }
 }
 
-source $rpe_root/flow/scripts/scan_stitch.tcl
+# global_connect passes over cells marked do-not-touch, as the spares are,
+# so they are released while their supply pins are tied
+set held {}
+foreach inst [$spare_block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
+source $rpe_root/compact/scripts/scan_stitch.tcl
