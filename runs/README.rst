@@ -53,6 +53,11 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``metal2``   1.2 ECO layout      --        --        --         --        0    21 of 21 nets routed; 10 spares used
 ``pass8``    make signoff, 1.2   +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe_metal``; equals ``metal2``
 ``pass9``    make signoff, 1.2   +40.6     0         +3.6       --        0    one go at ``25195d3``; equals ``pass8``
+``compact1``  global route        +15.2     0         +15.0      0         --   2.0 floorplan trial; 20.02%; south pins crowded
+``compact3``  placement           +40.9     0         --         --        --   2.0 floorplan kept; fills 29 to 56%
+``compact3``  global route        +15.4     0         +15.0      0         --   19.97% of routing resources
+``compact3``  detailed routing    --        --        --         0         0    599.8 mm, 894,273 vias, 32 min
+``compact3``  ECO and sign-off    +19.4     0         -3.5       --        0    26 passed; grid, ir, slack, record fail
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -79,6 +84,10 @@ part from a clean clone on ``pass6``'s build, whose release run was the first
 with the 1.1 bench. Run ``pass7`` is one ``make signoff`` from a clean clone
 of ``98cd6db`` with an empty build: it rebuilt and signed off both releases,
 and its row gives the 1.1 figures of its ``rpe_eco`` sign-off run.
+Runs ``compact1`` and ``compact3`` are release 2.0 layouts in the compact
+outline. Their global-route rows are the stage's own repair at its 15 ps
+margins, and the last ``compact3`` row is the sign-off command's, whose hold
+figure is the shift-mode miss on ``scan_in[4]`` at TT.
 
 The records are:
 
@@ -109,6 +118,10 @@ The records are:
   without the routability mode, to global routing.
 * ``bench_1_1.rst`` (run ``bench11``): the bench of release 1.1, its cases,
   coverage and mutants.
+* ``compact_floorplan.rst`` (runs ``compact1`` to ``compact3``): the 2.0
+  outline, bare-floorplan check, regions and first grid runs,
+* ``compact3.rst``: the first full 2.0 layout, its sign-off and own checks
+  and the two fixes that followed,
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

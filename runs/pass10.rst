@@ -1,0 +1,75 @@
+..
+   ---------------------------------------------------------------------------
+   pass10.rst    First make signoff-compact from a clean clone
+   ---------------------------------------------------------------------------
+
+=========================================================
+Run ``pass10``: ``make signoff-compact`` at ``442e266``
+=========================================================
+
+Run ``pass10`` is one ``make signoff-compact NUM_CORES=12
+SIGNOFF_FLAGS=--record`` from a clean clone of ``442e266`` with an empty build
+folder, the first with both fixes of run ``compact3``. It stopped in the
+closing ECO stage after 1 h 47 min, with exit status 2 and a peak resident set
+of 35.6 GB, so no final database, views or sign-off were made. Nothing of it
+is signed off.
+
+1. Stages
+=========
+
+The table below gives the figures of each stage at SS in the ``func`` mode.
+Every stage up to detailed routing finished, and the outline and region
+fills equal those of run ``compact3``.
+
+==================  ==========================================================
+Stage               Figures
+==================  ==========================================================
+Placement           setup +40.2 ps; 21 spare clusters, 42 spare flops; 8
+                    chains of 1,266 and 1,267 flops, the 274 ``ring_clk``
+                    flops on chain 3; 20 min of global placement
+Clock tree          insertion 328.8 ps, window 42.3 ps at SS; 205.2 ps and
+                    42.7 ps at FF (estimated wires)
+Global route        19.92% of the resources, no overflow; setup +15.5 ps
+                    after repair, 170 hold buffers
+Detailed route      0 violations; 598.7 mm of wire, 894,312 vias; 40 min at
+                    a peak of 32.9 GB
+ECO, shift mode     hold -51.8 ps before, +5.3 ps after repair
+ECO, function mode  round 1: setup +16.9 ps, hold +7.3 ps, 7 slew and
+                    capacitance violations; 3 buffers in 2 nets; stopped
+==================  ==========================================================
+
+Every spare cell of the routed database has both supply pins on their nets
+(0 of 882 off, against 882 of 882 in run ``compact3``'s routed database), so
+the spare fix holds.
+
+2. Stop
+=======
+
+The function-mode session repaired two slew violations with three buffers,
+legalized them (one moved 17.1 um), and routed the 48 nets whose pins changed
+with every other wire kept. In the router's third iteration, with 260
+violations left among the new wires, it stopped on a scan input
+(``runs/reports/pass10_eco_stop.txt``)::
+
+   [ERROR DRT-1231] Pin u_correlator.g_lane\[1\].u_square_im.sum_q\[15\]$_DFF_P_/SI
+   does not have access point
+   Error: eco.tcl, 75 DRT-1231
+
+The flop itself did not move. Its scan input lies on one of the chain nets
+that the session changed, and every access point of the pin is taken by
+the kept wires around it and the legalized buffer, so the router, which may
+move only the new wires, has no way in. In run ``compact3`` the same session
+had one violation to repair and its 41 nets routed clean. The stage is the
+1.0 ECO script, which the derivative may not edit.
+
+3. Next
+=======
+
+The derivative needs its own ECO session that cannot leave a changed pin
+without access. Two changes can be justified from this stop: repair slew on
+the long scan hops before routing (at global route, where the stage's repair
+found the same kind of violation), and in the ECO session keep new buffers
+within a few sites of the pin that they drive, or rip up the kept wires of
+the cells next to a changed pin so that the router may reach it. Both are
+for the next run. Then one ``make signoff-compact`` from a clean clone gives
+the views to commit, and a second one and the release run must repeat them.
