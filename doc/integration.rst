@@ -378,3 +378,108 @@ included, is that of 1.1 (review finding M2, run ``pass8``). The clock
 insertion and skew window are those of 1.1 (329.2 ps and 63.5 ps at SS,
 228.4 ps and 48.3 ps at FF). The scan-shift simulation of the 1.2 database
 with the 1.1 chain file passes.
+
+12. Release 2.0
+===============
+
+Release 2.0 is the function of release 1.2 in a smaller slot: a die of
+290.034 x 182.790 um (53,015.3 um2) in place of 327.024 x 204.390 um. It is a
+new layout, not an ECO, so its floorplan, pins, grid, placement, spares,
+chains, clock tree and wires are its own, and it has its own views in
+``handoff/2.0/`` (LEF abstract and SS and FF Liberty models). ``make
+signoff-compact`` builds the GDS, netlist, SPEF and SDC views into
+``build/handoff20/``. Registers, ports, port budgets, clocks, resets and the
+scan interface are those of release 1.2, and release 1.2 stays the design for
+the present slot.
+
+Release 2.0 is not signed off yet. The figures below come from run
+``compact3``, the first full layout, and run ``pass10``, the first clean
+build, which stopped in its closing ECO stage. The views in ``handoff/2.0/``
+are those of run ``compact3``, made before two fixes that change the layout
+(``runs/compact3.rst``, section 3), so they will change before the release.
+
+12.1 Outline and pins
+---------------------
+
+The block keeps its four edges and its interfaces. Every pin is on the die
+boundary on the layer of 1.0 (M4 west and east, M5 north and south), each bus
+in bit order from bit 0. The table below gives the pins by edge as placed in
+runs ``compact3`` and ``pass10``, measured from the die's south-west corner.
+
+======  =====  =====  ==========================================  ==================
+Edge    Layer  Pins   Ports, in order along the edge              Span (um)
+======  =====  =====  ==========================================  ==================
+west    M4     142    ``orx0_*``, then ``orx1_*``                 y 2.7 to 171.2
+north   M5     145    ``dpd_*``                                   x 84.9 to 161.7
+east    M4     148    ``slot_start``, ``wt_*``, ``res_*``,        y 2.7 to 170.2
+                      ``over_limit``
+south   M5     56     ``scan_in``, ``ring_in_*``,                 x 100.5 to 156.5
+                      ``ring_out_*``, ``ring_rst_n``,
+                      ``ring_clk``, ``clk``, ``rst_n``,
+                      ``scan_mode``, ``scan_en``, ``scan_out``
+======  =====  =====  ==========================================  ==================
+
+``clk`` is at the middle of the south edge (x = 145.02 um). The north pins lie
+over the centre region, as in 1.0. The M7 reservation keeps every third M7
+track from the first, at x = 0.016 + 0.192 k um (k = 0 to 1,510), which is
+1,511 of the 4,532 M7 tracks. The supply pins are 14 VDD and 14 VSS M9
+straps, 1.6 um wide at a 21.6 um pitch, VDD from x = 5.117 um and VSS from
+x = 2.517 um (left edges), centred on the core.
+
+12.2 Clock, chains and spares
+-----------------------------
+
+The table below gives the clock arrival at the ``clk`` pin's registers, as
+the clock-arrival table of run ``compact3`` states it at SS and FF
+(``runs/clock_arrival_compact3.rpt``), on that run's routed database. The top level
+balances the mean flop arrival at the pin, as for 1.0 (section 3).
+
+====================  ==========  ==========
+Figure                SS          FF
+====================  ==========  ==========
+Flop mean             281.8 ps    194.0 ps
+Insertion             299.0 ps    211.1 ps
+Skew window           49.9 ps     41.0 ps
+====================  ==========  ==========
+
+The chains are eight from ``scan_in[i]`` to ``scan_out[i]``, of 1,266 and
+1,267 flops, 10,134 in all with the spare flops. The ``ring_clk`` flops open
+chain 3, as in 1.1 and 1.2, so the shift constraints of 1.2 hold unchanged
+(run ``pass10``; in run ``compact3`` they opened chain 4). A chain of 1,267 flops returns its input
+inverted, and a chain of 1,266 returns it as it went in. The chain file
+``scan_chains.txt`` of the final results goes with the hand-off.
+
+Spare clusters of 1.1 (section 10) stand in 21 windows of 40.8 x 44.6 um, of
+28 in the core, where at most half the window is macro. They were placed
+before the clock tree, so their 42 flops are ordinary leaves of the tree and
+links of the chains. At TT their highest clock-pin slew is 23.5 ps, under the
+40.0 ps of the other flops (run ``compact3``), and every spare flop's arrival lies inside
+the others' range at SS, TT and FF (finding E7 does not recur). The windows are those of the spare step's report in the placement log
+(``3_3_place_gp.log``, messages FLW-1004 and FLW-1005).
+
+12.3 Power
+----------
+
+The grid is that of 1.0 with the M5 and M9 straps centred on the core. The
+power at the workload is 86.2 mW (run ``compact3``). The IR drop of 2.0 has
+not been measured by the sign-off yet: run ``compact3`` could not count the
+current of its spares, and run ``pass10`` stopped before its final database
+(``runs/pass10.rst``).
+
+12.4 Differences from 1.2
+-------------------------
+
+The table below lists what a top level that takes 2.0 in place of 1.2 must
+change.
+
+==============================  ==============================  ==============================
+Item                            Release 1.2                     Release 2.0
+==============================  ==============================  ==============================
+Die                             327.024 x 204.390 um            290.034 x 182.790 um
+Pin places                      section 2.1                     section 12.1
+M7 reserved tracks              1,704 of 5,110                  1,511 of 4,532
+M9 supply straps                15 VDD, 15 VSS                  14 VDD, 14 VSS
+Chains                          1,269 or 1,270 flops            1,266 or 1,267 flops
+Spares                          31 clusters, 610 cells free     21 clusters, 441 cells
+Views                           ``handoff/1.2/``                ``handoff/2.0/``
+==============================  ==============================  ==============================

@@ -58,6 +58,7 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``compact3``  global route        +15.4     0         +15.0      0         --   19.97% of routing resources
 ``compact3``  detailed routing    --        --        --         0         0    599.8 mm, 894,273 vias, 32 min
 ``compact3``  ECO and sign-off    +19.4     0         -3.5       --        0    26 passed; grid, ir, slack, record fail
+``pass10``   detailed routing    +15.5     0         +15.0      0         0    ``make signoff-compact``; ECO stopped (DRT-1231)
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -87,7 +88,9 @@ and its row gives the 1.1 figures of its ``rpe_eco`` sign-off run.
 Runs ``compact1`` and ``compact3`` are release 2.0 layouts in the compact
 outline. Their global-route rows are the stage's own repair at its 15 ps
 margins, and the last ``compact3`` row is the sign-off command's, whose hold
-figure is the shift-mode miss on ``scan_in[4]`` at TT.
+figure is the shift-mode miss on ``scan_in[4]`` at TT. Run ``pass10`` is
+``make signoff-compact`` from a clean clone of ``442e266``; its row gives the
+global-route repair and the routed result, and its ECO stage stopped.
 
 The records are:
 
@@ -122,6 +125,8 @@ The records are:
   outline, bare-floorplan check, regions and first grid runs,
 * ``compact3.rst``: the first full 2.0 layout, its sign-off and own checks
   and the two fixes that followed,
+* ``pass10.rst``: the first ``make signoff-compact`` from a clean clone, to
+  detailed routing, and the stop of its ECO stage,
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

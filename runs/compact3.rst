@@ -81,3 +81,35 @@ Both fixes change the layout, so the views that this run committed differ
 from those of a build with the fixes. The next clean build (run ``pass10``)
 is therefore expected to fail ``rebuilt`` until its own views are committed,
 and a further build must repeat them.
+
+4. Own checks on bad inputs
+===========================
+
+The new own checks were each seen to fail once.
+
+* The spare-flop clock check (``compact/scripts/spare_clock.tcl``) on the 1.1
+  final database of run ``pass9`` at TT, whose spare flops are those of
+  finding E7::
+
+     62 spare flops; outside the other flops' arrival range or above their
+     slew: 8 spare_x1y0_flop_0 spare_x1y0_flop_1 ... spare_x7y4_flop_1
+     FAIL spare_clock spares=62,spare_slew=57.4ps,flop_slew=56.3ps
+
+  On run ``compact3`` it passes at SS, TT and FF (spare flops 29.7, 23.5 and
+  20.8 ps against 41.8, 40.0 and 40.5 ps for the other flops).
+* The input digest check (``tests/release/inputs.py``) in a scratch clone,
+  with one byte of ``flow/scripts/pdn.tcl`` changed::
+
+     changed  flow/scripts/pdn.tcl: sha256 113a20e9..., list b8cb62da...
+     FAIL release_inputs 1 mismatch against 279 listed files
+
+  It also failed on a line added to the Makefile above the ``# Release 2.0``
+  section, on a new tracked file under ``rtl/``, on a deleted bench file and
+  on an unreadable list line, and passed on a line added below the section.
+* The floorplan check and the outline script, on an outline above the limit
+  (``runs/compact_floorplan.rst``, section 1).
+
+The SDC views were written three times from run ``compact3``'s database, by
+``make compact-handoff`` and by two more sessions of
+``compact/scripts/handoff_sdc.tcl``. The three ``func`` views are equal but
+for the file name in their banner (finding E10).

@@ -55,12 +55,13 @@ violations left among the new wires, it stopped on a scan input
    does not have access point
    Error: eco.tcl, 75 DRT-1231
 
-The flop itself did not move. Its scan input lies on one of the chain nets
-that the session changed, and every access point of the pin is taken by
-the kept wires around it and the legalized buffer, so the router, which may
-move only the new wires, has no way in. In run ``compact3`` the same session
-had one violation to repair and its 41 nets routed clean. The stage is the
-1.0 ECO script, which the derivative may not edit.
+The flop itself did not move, and its scan input is on one of the chain nets
+that the session changed. The cause was not traced further in this session.
+The likely one is that the kept wires around the pin and the legalized buffer
+leave the router, which may move only the new wires, no way in. In run
+``compact3`` the same session had one violation to repair and its 41 nets
+routed clean. The stage is the 1.0 ECO script, which the derivative uses as
+it is and may not edit.
 
 3. Next
 =======
