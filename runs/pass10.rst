@@ -63,6 +63,14 @@ leave the router, which may move only the new wires, no way in. In run
 routed clean. The stage is the 1.0 ECO script, which the derivative uses as
 it is and may not edit.
 
+The routed database before the ECO (``5_route.odb``) gives the place of
+the pin. The flop (``SDFHx1_ASAP7_75t_L``) stands at (56.43, 164.43) um in
+the north of the capture channel, abutted on the east by an
+``XOR2x2_ASAP7_75t_R`` and on the west by another. Its scan input is on net
+``_009315_``, the output of the chain's previous flop, ``carry_q[15]`` of the
+same unit, which also drives an inverter and that XOR, so the net is both a
+chain link and a functional net.
+
 3. Next
 =======
 
