@@ -182,8 +182,9 @@ Release 2.0 (issue in work, nothing of it signed off):
   SDC views in a stable line order (finding E10: three sessions gave the
   same text); the digest list of the 1.x inputs in CI, seen to fail on a
   changed input (review finding C4); review rows C1 to C5;
-  CI (`make ci-2`) passed on clean clones of `1261f35` in 1,647 s and of
-  `793b254` in 1,919 s, beside a twelve-thread run;
+  the test command (`make ci-2`) passed on clean clones of `1261f35` in
+  1,647 s and of `793b254` in 1,919 s on this machine, each beside a
+  twelve-thread flow run; the CI run of this landing is not known yet;
 * open: the closing ECO stage, which stopped in run `pass10` on a scan
   input without access point (`runs/pass10.rst`, section 3); the IR drop by
   the sign-off and the first grid reading against 1.8%, since the own
