@@ -461,10 +461,10 @@ the others' range at SS, TT and FF (finding E7 does not recur). The windows are 
 ----------
 
 The grid is that of 1.0 with the M5 and M9 straps centred on the core. The
-power at the workload is 86.2 mW (run ``compact3``). The IR drop of 2.0 has
-not been measured by the sign-off yet: run ``compact3`` could not count the
-current of its spares, and run ``pass10`` stopped before its final database
-(``runs/pass10.rst``).
+power at the workload is 86.3 mW, of which 63.7 mW is in the SRAMs. The
+static drop is 1.54% on VDD and 1.59% on VSS (11.1 mV), at the gain SRAM,
+by the sign-off's analysis of run ``pass10``'s routed database before its
+closing ECO (``runs/pass10.rst``, section 3).
 
 12.4 Differences from 1.2
 -------------------------

@@ -71,7 +71,28 @@ the north of the capture channel, abutted on the east by an
 same unit, which also drives an inverter and that XOR, so the net is both a
 chain link and a functional net.
 
-3. Next
+3. Power and IR drop
+====================
+
+The routed database of the run, before the closing ECO, was finished on its
+own (``do-6_report`` and ``do-gds`` of the ``compact`` variant, as the 1.0
+flow finishes before its ECO), and the sign-off's ``power`` and ``ir`` checks
+were run on it (``signoff run signoff/rpe_compact.toml --only power,ir -D
+final=compact``, ``runs/reports/signoff_pass10_power_ir.txt``)::
+
+   PASS  power        4 of 4 items passed, 343 s
+   PASS  ir           2 of 2 items passed, 497 s
+   pass drop/VDD 1.543 % (at most 2), 10.8 mV at u_gain_sram.u_macro (115.045, 91.536)
+   pass drop/VSS 1.5914 % (at most 2), 11.1 mV at u_gain_sram.u_macro (115.045, 91.152)
+   figures: power_mw=86.34
+
+The worst drop lies at the gain SRAM in the centre, as in 1.0 (1.39% and
+1.40%), not in a channel, and it is under the 1.8% at which the plan
+tightens the M5 and M6 straps over the channels. The straps are kept. The
+closing ECO adds only a few buffers, and the sign-off of the final database
+must confirm the figure.
+
+4. Next
 =======
 
 The derivative needs its own ECO session that cannot leave a changed pin

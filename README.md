@@ -146,7 +146,7 @@ names its run.
 | Clock-pin slew at TT | at most 60 ps | 40.0 ps, a capture flop; spare flops 23.5 ps (`compact3`) | 57.4 ps (a spare flop, as in 1.1) | 57.4 ps (a spare flop) | 27.3 ps |
 | Clock insertion delay (own table, routed) | at most 350 ps | 299.0 ps SS, 211.1 ps FF (`compact3`) | 329.2 ps SS, 228.4 ps FF (unchanged) | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
 | Skew window, flops and SRAM pins (own table) | at most 80 ps | 49.9 ps SS, 41.0 ps FF (`compact3`) | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
-| Static IR drop | at most 2% per rail | not measured: `compact3` could not count the spares' current, `pass10` made no final database | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
+| Static IR drop | at most 2% per rail | 1.59% (11.1 mV, VSS) at 86.3 mW, at the gain SRAM, on the routed database before the ECO (`pass10`) | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
 | Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass (`compact3`); `pass10` routed with 0 violations | pass | pass | pass |
 | Hand-off views equal the committed ones | `rebuilt` | 3 of 3 (`compact3`, whose views are committed) | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
 | M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 551 M7 shapes (`compact3`) | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
@@ -186,10 +186,10 @@ Release 2.0 (issue in work, nothing of it signed off):
   1,647 s and of `793b254` in 1,919 s on this machine, each beside a
   twelve-thread flow run; the CI run of this landing is not known yet;
 * open: the closing ECO stage, which stopped in run `pass10` on a scan
-  input without access point (`runs/pass10.rst`, section 3); the IR drop by
-  the sign-off and the first grid reading against 1.8%, since the own
-  analysis does not match the sign-off (`runs/compact_floorplan.rst`,
-  section 3); a `make signoff-compact` from a clean checkout with SIGNOFF
+  input without access point (`runs/pass10.rst`, section 2); the IR drop of
+  the final database (1.59% by the sign-off on run `pass10`'s routed
+  database before the ECO, under 1.8%, so the straps were kept, section 3);
+  a `make signoff-compact` from a clean checkout with SIGNOFF
   PASS, its `record` rows, the views of that build in `handoff/2.0/` and
   the release run; the integration notes' figures (section 12), which come
   from run `compact3`.
