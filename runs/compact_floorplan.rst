@@ -120,5 +120,6 @@ placement (a table-port bank at the east edge in run ``compact1``, an
 evaluator bank in run ``compact3``), so the figures do not rank the two
 grids, and the centred straps were kept for the geometry alone. The M5 and
 M6 pitch over the channels was not tightened on this reading. The sign-off
-``ir`` check on the routed database decides, with the workload's activity
-(run record of the release).
+``ir`` check on the routed database of run ``pass10``, with the workload's
+activity, then gave 1.54% on VDD and 1.59% on VSS at the gain SRAM, under
+1.8% (``runs/pass10.rst``, section 3).
