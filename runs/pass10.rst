@@ -55,13 +55,25 @@ violations left among the new wires, it stopped on a scan input
    does not have access point
    Error: eco.tcl, 75 DRT-1231
 
-The flop itself did not move, and its scan input is on one of the chain nets
-that the session changed. The cause was not traced further in this session.
-The likely one is that the kept wires around the pin and the legalized buffer
-leave the router, which may move only the new wires, no way in. In run
-``compact3`` the same session had one violation to repair and its 41 nets
-routed clean. The stage is the 1.0 ECO script, which the derivative uses as
-it is and may not edit.
+The first round was run again on the run's build in a scratch session, up to
+the routing, to see what it changed. It gave the same repair, and with it
+three facts.
+
+* The three buffers went to (198.3, 51.3), (182.6, 76.4) and (141.4, 72.6)
+  um, on two slew nets of the lanes and the centre, far from the flop.
+* The 48 nets to route are those two nets and their buffers' nets, the
+  reset nets and the ``scan_in[3]`` path with the 23 hold buffers of the
+  shift-mode session. The flop's scan-input net is not among them.
+* No cell within 3 um of the flop, in its row or the next ones, differs
+  between the routed database and the shift-mode one.
+
+So the router reached the pin while it repaired violations among the new
+wires, on a net that the session had not asked it to route. The likely
+cause, not proved, is that in this incremental mode only the pins of the
+changed nets get access points, so a kept net that the repair rips up
+cannot be routed again. In run ``compact3`` the same session had one
+violation to repair and its 41 nets routed clean. The stage is the 1.0 ECO
+script, which the derivative uses as it is and may not edit.
 
 The routed database before the ECO (``5_route.odb``) gives the place of
 the pin. The flop (``SDFHx1_ASAP7_75t_L``) stands at (56.43, 164.43) um in
@@ -95,11 +107,10 @@ must confirm the figure.
 4. Next
 =======
 
-The derivative needs its own ECO session that cannot leave a changed pin
-without access. Two changes can be justified from this stop: repair slew on
-the long scan hops before routing (at global route, where the stage's repair
-found the same kind of violation), and in the ECO session keep new buffers
-within a few sites of the pin that they drive, or rip up the kept wires of
-the cells next to a changed pin so that the router may reach it. Both are
-for the next run. Then one ``make signoff-compact`` from a clean clone gives
+The derivative needs its own ECO session whose routing cannot stop on a kept
+net. The next run should first find where the 294 violations of the first
+iteration lie (the router's report of the round), and then either give the
+router the pin access of every net in the regions that it repairs, or limit
+it to the changed nets with one iteration and route the rest of the markers
+in a second, full pass. Both are for the next run. Then one ``make signoff-compact`` from a clean clone gives
 the views to commit, and a second one and the release run must repeat them.
