@@ -184,7 +184,8 @@ Release 2.0 (issue in work, nothing of it signed off):
   changed input (review finding C4); review rows C1 to C5;
   the test command (`make ci-2`) passed on clean clones of `1261f35` in
   1,647 s and of `793b254` in 1,919 s on this machine, each beside a
-  twelve-thread flow run; the CI run of this landing is not known yet;
+  twelve-thread flow run, and CI passed the landing of `446ce2a` in
+  1,484 s;
 * open: the closing ECO stage, which stopped in run `pass10` on a scan
   input without access point (`runs/pass10.rst`, section 2); the IR drop of
   the final database (1.59% by the sign-off on run `pass10`'s routed
