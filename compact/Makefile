@@ -83,9 +83,8 @@ eco: $(RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	cp -a $(RESULTS)/. $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/6_*
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	$(ORFS_ECO) run CORNERS=fast RUN_SCRIPT=$(COMPACT_DIR)/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	$(ORFS_ECO) run RUN_SCRIPT=$(COMPACT_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO) run CORNERS=fast RUN_SCRIPT=$(COMPACT_DIR)/scripts/eco_shift_final.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_final
 	$(ORFS_ECO) do-6_report do-gds
 
 # Floorplan, region and scan targets of a database

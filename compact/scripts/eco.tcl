@@ -4,8 +4,8 @@
 # ---------------------------------------------------------------------------
 #
 # The derivative's own copy of the 1.0 session (flow/scripts/eco.tcl, which
-# stays as it is). It starts from the database of flow/scripts/eco_shift.tcl
-# and the parasitics of the routed wires, and each round repairs, legalizes,
+# stays as it is). It starts from the database of eco_shift.tcl beside this
+# script and the parasitics of the routed wires, and each round repairs, legalizes,
 # routes and extracts again, as there.
 #
 # Routing differs. In run pass10 the 1.0 session destroyed the wires of the
@@ -13,14 +13,25 @@
 # kept; the router then stopped in its third iteration with DRT-1231 (a pin
 # without access point) on a scan input whose net was not among the 48. The
 # router had ripped up a kept wire to repair the 294 violations around the
-# new ones, and an incremental run computes access points only for the pins
-# of changed cells. So:
+# new ones. The likely cause, not proved, is that an incremental run computes
+# access points only for the pins of changed cells. So:
 #   - the first round destroys every signal wire and routes all nets again
 #     along their global routes, with access points for every pin;
 #   - a later round routes only the nets that it changed, and if that stops
 #     with an error, destroys every signal wire and routes all nets again.
 # The global routes are kept in both cases, so the wires follow the same
 # channels and layers as those of the routed database.
+#
+# All shift-mode repair comes before this session (eco_shift.tcl beside
+# this script), so that its buffers are routed with every other net in the
+# first round. In run pass11 a shift-mode session after this one, on the
+# database that this one wrote, placed 8 hold buffers and routed their 16
+# nets with every other wire kept: the router found 210 violations, 208 of
+# them still there after a full iteration, and stopped with DRT-1231 on the
+# same scan input as in run pass10 (on the same database without fillers it
+# found 263 in its first iteration). The second round of this session, in
+# the session that had routed every net, routed its 3 nets clean in two
+# iterations.
 
 set flow_scripts [file normalize [file join [file dirname [info script]] .. .. flow scripts]]
 source [file join $flow_scripts eco_common.tcl]
