@@ -59,6 +59,7 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``compact3``  detailed routing    --        --        --         0         0    599.8 mm, 894,273 vias, 32 min
 ``compact3``  ECO and sign-off    +19.4     0         -3.5       --        0    26 passed; grid, ir, slack, record fail
 ``pass10``   detailed routing    +15.5     0         +15.0      0         0    ``make signoff-compact``; ECO stopped (DRT-1231)
+``pass11``   ECO and sign-off    +24.1     0         -4.3       --        0    own ECO on ``pass10``'s build; 26 passed; removal miss
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -90,7 +91,10 @@ outline. Their global-route rows are the stage's own repair at its 15 ps
 margins, and the last ``compact3`` row is the sign-off command's, whose hold
 figure is the shift-mode miss on ``scan_in[4]`` at TT. Run ``pass10`` is
 ``make signoff-compact`` from a clean clone of ``442e266``; its row gives the
-global-route repair and the routed result, and its ECO stage stopped.
+global-route repair and the routed result, and its ECO stage stopped. Run
+``pass11`` is the derivative's own function-mode ECO session on run
+``pass10``'s build; its row is the sign-off command's, whose hold figure is
+the shift-mode removal miss of the core reset synchronizer at FF.
 
 The records are:
 
@@ -127,6 +131,10 @@ The records are:
   and the two fixes that followed,
 * ``pass10.rst``: the first ``make signoff-compact`` from a clean clone, to
   detailed routing, and the stop of its ECO stage,
+* ``pass11.rst``: the derivative's own function-mode ECO session on run
+  ``pass10``'s build, its sign-off and own checks, the removal miss and the
+  timing of its path in four sessions, and a shift-mode session after the
+  function-mode one, whose routing stopped,
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

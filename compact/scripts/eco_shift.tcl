@@ -21,8 +21,9 @@
 #     sign-off's helper measures when the SDC is read; the 1.0 session reads
 #     the SDC before any parasitics, so another register was chosen. On run
 #     pass11's final database the reference for rst_n arrived at 184.3 ps in
-#     the 1.0 session's way, 181.7 ps with these two changes and 176.9 ps in
-#     the sign-off.
+#     the 1.0 session's way, at 181.7 ps with the fast corner alone, at
+#     180.5 ps with the parasitics read first as well, and at 176.9 ps in the
+#     sign-off.
 #   - It repairs to 10 ps where the 1.0 session repairs to 5. The 3.6 ps left
 #     come from the clock gates: the sign-off reads them without the Liberty
 #     'when' on their clock arcs, so with scan_en held the flops behind them
