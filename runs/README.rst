@@ -60,6 +60,7 @@ Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 ``compact3``  ECO and sign-off    +19.4     0         -3.5       --        0    26 passed; grid, ir, slack, record fail
 ``pass10``   detailed routing    +15.5     0         +15.0      0         0    ``make signoff-compact``; ECO stopped (DRT-1231)
 ``pass11``   ECO and sign-off    +24.1     0         -4.3       --        0    own ECO on ``pass10``'s build; 26 passed; removal miss
+``pass12``   ECO and sign-off    +23.7     0         +7.2       --        0    own two ECO sessions; 27 passed; rebuilt, record fail
 ===========  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -94,7 +95,10 @@ figure is the shift-mode miss on ``scan_in[4]`` at TT. Run ``pass10`` is
 global-route repair and the routed result, and its ECO stage stopped. Run
 ``pass11`` is the derivative's own function-mode ECO session on run
 ``pass10``'s build; its row is the sign-off command's, whose hold figure is
-the shift-mode removal miss of the core reset synchronizer at FF.
+the shift-mode removal miss of the core reset synchronizer at FF. Run
+``pass12`` is the derivative's own shift-mode and function-mode ECO sessions
+on the same build; its row is the sign-off command's, which failed only the
+comparison with the views of run ``compact3`` and the missing record row.
 
 The records are:
 
@@ -135,6 +139,8 @@ The records are:
   ``pass10``'s build, its sign-off and own checks, the removal miss and the
   timing of its path in four sessions, and a shift-mode session after the
   function-mode one, whose routing stopped,
+* ``pass12.rst``: the derivative's two ECO sessions on run ``pass10``'s
+  build, its sign-off and own checks, and the views committed from it,
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

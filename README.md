@@ -46,7 +46,17 @@ checks, among them `equiv`, `rtl`, `drc`, `lvs`, `routing`, `clocks` and
 SIGNOFF_FLAGS=--record` from a clean clone of `442e266`, routed with no
 violation and stopped after 1 h 47 min in the closing ECO stage on a scan
 input that the router could not reach (DRT-1231), so it made no final
-database. The views in `handoff/2.0/` are run `compact3`'s and will change.
+database. The derivative now has an ECO stage of its own
+(`compact/scripts/eco_shift.tcl` and `compact/scripts/eco.tcl`): shift-mode
+hold is repaired first with the fast corner alone and the parasitics read
+before the SDC, and the first function-mode round routes every signal net
+again along its global route. On run `pass10`'s build it gave (run
+`pass12`, `runs/pass12.rst`) setup +23.7 ps, shift-mode hold +7.2 ps, IR
+drop 1.59% and 0 DRC violations; the sign-off passed 27 checks and failed
+only `rebuilt` (the views of run `compact3` were committed then) and
+`record` (no row yet), and every own check passed. The views in
+`handoff/2.0/` are run `pass12`'s; a clean `make signoff-compact` with
+`--record` and the release run are open.
 
 **Release 1.2 is signed off on run `pass9`, with the design files of
 `3511e48`** (RTL and bench patches, ECO scripts, configuration and views).
