@@ -141,38 +141,38 @@ the design files of `3511e48` (1.2) and by commits `98cd6db` (1.1) and
 `compact3` (flow of `1261f35`) and run `pass10` (`442e266`), and each cell
 names its run.
 
-| Target | Specification | Release 2.0 (open; `compact3`, `pass10`) | Release 1.2 (`pass9`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
+| Target | Specification | Release 2.0 (open; `pass12`) | Release 1.2 (`pass9`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: 26 passed, 4 failed (`compact3`); ECO stage stopped (`pass10`) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
+| Sign-off | SIGNOFF PASS | not signed off: 27 passed, failed `rebuilt` (views of `compact3` then committed) and `record` (no row) (`pass12`) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
 | Frozen 1.0 layout | no 1.0 cell moved, removed or resized | -- (a new layout) | -- | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
 | Function of 1.1 | equal to the 1.1 RTL | -- | -- | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
 | Frozen 1.1 layout | no cell added, removed, resized or moved; base layers and clock tree kept | -- (no `[frozen]` table) | 0 added, 0 removed, 0 resized, 0 moved; 21 nets routed again, the 21 touched | -- | -- |
-| Function of 1.2 | equal to the 1.2 RTL | `equiv` against the 1.2 synthesis and `rtl` pass (`compact3`) | `equiv` against the resynthesized 1.2 RTL and `rtl` against the 1.2 Verilog pass | -- | -- |
+| Function of 1.2 | equal to the 1.2 RTL | `equiv` against the 1.2 synthesis and `rtl` pass (`pass12`) | `equiv` against the resynthesized 1.2 RTL and `rtl` against the 1.2 Verilog pass | -- | -- |
 | Nets routed again against nets touched | no untouched net changed | -- | 21 of 21; 0 untouched nets changed (`make metal-route-check`) | -- | -- |
-| Setup slack, all modes and corners | at least 0 | +19.4 ps (`func`, SS, `compact3`) | +40.6 ps (`func`, SS) | +40.6 ps (`func`, SS) | +40.4 ps |
-| Hold slack, all modes and corners | at least 0 | +6.7 ps (FF); `shift` -3.5 ps at TT on `scan_in[4]`, fixed in `442e266` (`compact3`) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
+| Setup slack, all modes and corners | at least 0 | +23.7 ps (`func`, SS, `pass12`) | +40.6 ps (`func`, SS) | +40.6 ps (`func`, SS) | +40.4 ps |
+| Hold slack, all modes and corners | at least 0 | +7.3 ps (FF); removal +7.2 ps (`shift`, FF) (`pass12`) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
 | Worst paths through the new logic | at least 0 | -- | setup +198.2 ps, hold +20.7 ps (`make metal-paths`) | setup +98.8 ps, hold +16.2 ps (`make eco-paths`) | -- |
-| Port registers near the mean clock arrival | within 50 ps | 18.4 ps (`compact3`) | 25.4 ps | 25.4 ps | 25.3 ps |
-| Clock-pin slew at TT | at most 60 ps | 40.0 ps, a capture flop; spare flops 23.5 ps (`compact3`) | 57.4 ps (a spare flop, as in 1.1) | 57.4 ps (a spare flop) | 27.3 ps |
-| Clock insertion delay (own table, routed) | at most 350 ps | 299.0 ps SS, 211.1 ps FF (`compact3`) | 329.2 ps SS, 228.4 ps FF (unchanged) | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
-| Skew window, flops and SRAM pins (own table) | at most 80 ps | 49.9 ps SS, 41.0 ps FF (`compact3`) | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
-| Static IR drop | at most 2% per rail | 1.59% (11.1 mV, VSS) at 86.3 mW, at the gain SRAM, on the routed database before the ECO (`pass10`) | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
-| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass (`compact3`); `pass10` routed with 0 violations | pass | pass | pass |
-| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 (`compact3`, whose views are committed) | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
-| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 551 M7 shapes (`compact3`) | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
-| Scan chains | 8 of equal length, shift simulated | 8 of 1,266 and 1,267 flops, ring flops on chain 3 (`pass10`); shift passes (`compact3`) | those of 1.1 and its chain file; shift passes | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
+| Port registers near the mean clock arrival | within 50 ps | 17.7 ps (`pass12`) | 25.4 ps | 25.4 ps | 25.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 47.7 ps; spare flops 29.6 ps (`pass12`) | 57.4 ps (a spare flop, as in 1.1) | 57.4 ps (a spare flop) | 27.3 ps |
+| Clock insertion delay (own table, routed) | at most 350 ps | 292.1 ps SS, 209.2 ps FF (`pass12`) | 329.2 ps SS, 228.4 ps FF (unchanged) | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
+| Skew window, flops and SRAM pins (own table) | at most 80 ps | 42.9 ps SS, 45.5 ps FF (`pass12`) | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
+| Static IR drop | at most 2% per rail | 1.59% (11.1 mV, VSS) at 86.3 mW, at the gain SRAM (`pass12`) | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
+| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass (`pass12`) | pass | pass | pass |
+| Hand-off views equal the committed ones | `rebuilt` | 1 of 3 against the views of `compact3`; `pass12`'s views committed since | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
+| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 511 M7 shapes (`pass12`) | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
+| Scan chains | 8 of equal length, shift simulated | 8 of 1,266 and 1,267 flops, one lockup latch, ring flops on chain 3; shift passes (`pass12`) | those of 1.1 and its chain file; shift passes | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
 | Spare cells | about one cluster per 40 x 40 um | 21 clusters, 441 cells, 49.3 um2, 42 spare flops placed before the tree | 10 of 620 used in 2 clusters; 610 left, 29 clusters untouched | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
-| Hold buffers | under 10% of cell area | 2.95% (`compact3`) | 2.96% | 2.96% | 2.97% |
-| SLVT share | at most 25% of cells | 8.64% (`compact3`) | 16.03% | 16.03% | 16.17% |
-| Utilization and aspect | 52%, 1.6:1 | 65.05% at synthesis, 67.30% routed; core 1.6009 (`compact3`) | 53.80% routed; 1.6000 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
-| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (`compact3`) | 132,152 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
+| Hold buffers | under 10% of cell area | 3.01% (`pass12`) | 2.96% | 2.96% | 2.97% |
+| SLVT share | at most 25% of cells | 8.70% (`pass12`) | 16.03% | 16.03% | 16.17% |
+| Utilization and aspect | 52%, 1.6:1 | 65.05% at synthesis, 67.32% routed; core 1.6009 (`pass12`) | 53.80% routed; 1.6000 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
+| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (`pass12`) | 132,152 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
 | Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 92,687 (1.2 RTL) | 92,687 (1.2 RTL) | 93,087 (1.1 RTL) | 93,624 |
-| Bench on RTL | every run passes | 16 of 16 items (`compact3`) | 16 of 16 items (release run) | 16 of 16 items (release run) | 16 of 16 |
-| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (`compact3`) | 99.07% of lines, 98.08% of branches (release run) | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (`compact3`) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
-| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (`compact3`) | 24 of 24 items (release run) | 24 of 24 items (release run) | 24 of 24 |
-| Four-state simulation | no control output unknown after reset | pass on the 1.2 RTL (`compact3`) | pass on the 1.2 RTL | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
-| Power at the workload | figure | 86.2 mW (63.7 mW in the SRAMs, an estimate; `compact3`) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
+| Bench on RTL | every run passes | 16 of 16 items (`pass12`) | 16 of 16 items (release run) | 16 of 16 items (release run) | 16 of 16 |
+| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (`pass12`) | 99.07% of lines, 98.08% of branches (release run) | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (`pass12`) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (`pass12`) | 24 of 24 items (release run) | 24 of 24 items (release run) | 24 of 24 |
+| Four-state simulation | no control output unknown after reset | pass on the 1.2 RTL (`pass12`) | pass on the 1.2 RTL | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
+| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate; `pass12`) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
 | Die area (release 2.0) | at most 53,800 um2 | 53,015.3 um2, 290.034 x 182.790 um | -- | -- | -- |
 
 ## Closed and open
@@ -188,22 +188,23 @@ Release 2.0 (issue in work, nothing of it signed off):
   area (`compact/unit_area.rpt`) with every region under 70% after
   placement; pins by script with the clock pin mid-south; the floorplan
   check, seen to fail on the 1.0 outline; spares placed before the tree and
-  stitched, their flops' TT slew 23.5 ps (finding E7 does not recur); the
+  stitched, their flops' TT slew 29.6 ps against 47.7 ps for the other
+  flops (finding E7 does not recur, run `pass12`); the
   SDC views in a stable line order (finding E10: three sessions gave the
   same text); the digest list of the 1.x inputs in CI, seen to fail on a
   changed input (review finding C4); review rows C1 to C5;
   the test command (`make ci-2`) passed on clean clones of `1261f35` in
   1,647 s and of `793b254` in 1,919 s on this machine, each beside a
   twelve-thread flow run, and CI passed the landing of `446ce2a` in
-  1,484 s;
-* open: the closing ECO stage, which stopped in run `pass10` on a scan
-  input without access point (`runs/pass10.rst`, section 2); the IR drop of
-  the final database (1.59% by the sign-off on run `pass10`'s routed
-  database before the ECO, under 1.8%, so the straps were kept, section 3);
-  a `make signoff-compact` from a clean checkout with SIGNOFF
-  PASS, its `record` rows, the views of that build in `handoff/2.0/` and
-  the release run; the integration notes' figures (section 12), which come
-  from run `compact3`.
+  1,484 s; the closing ECO stage of the derivative's own, which routed and
+  closed timing on run `pass10`'s build (run `pass12`: setup +23.7 ps,
+  shift-mode removal +7.2 ps at FF, 0 DRC violations), and with it the IR
+  drop of the final database (1.59%, under 1.8%, so the channel straps
+  were kept); the views of that build in `handoff/2.0/`;
+* open: a `make signoff-compact` from a clean checkout with SIGNOFF PASS,
+  which must repeat run `pass12`'s views, and its `record` rows; the
+  release run; the integration notes' figures (section 12), which come from
+  runs `compact3` and `pass10`.
 
 Closed in release 1.2:
 
