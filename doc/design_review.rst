@@ -569,7 +569,8 @@ or run that covers it. C5 was rejected, and its row gives the reason.
      - ``region_fill`` of the floorplan check (29 to 56% in run
        ``compact3``); the first grid runs (``runs/compact_floorplan.rst``,
        section 3) and ``ir`` of ``rpe_compact`` on run ``pass10``'s routed
-       database (1.59%, at the gain SRAM)
+       database and run ``pass12``'s final one (1.59% both, at the gain
+       SRAM)
    * - C4
      - With the 1.x chain moved out of ``make signoff``, no ECO script would
        run after a clean checkout, and a 2.0 change to a shared procedure

@@ -393,10 +393,11 @@ scan interface are those of release 1.2, and release 1.2 stays the design for
 the present slot.
 
 Release 2.0 is not signed off yet. The figures below come from run
-``compact3``, the first full layout, and run ``pass10``, the first clean
-build, which stopped in its closing ECO stage. The views in ``handoff/2.0/``
-are those of run ``compact3``, made before two fixes that change the layout
-(``runs/compact3.rst``, section 3), so they will change before the release.
+``pass12``, the derivative's ECO stage on the routed database of run
+``pass10`` (``runs/pass12.rst``), whose sign-off passed every check but the
+comparison with the views committed before it and the record row. The
+views in ``handoff/2.0/`` are run ``pass12``'s; a clean build must repeat
+them before the release.
 
 12.1 Outline and pins
 ---------------------
@@ -404,7 +405,8 @@ are those of run ``compact3``, made before two fixes that change the layout
 The block keeps its four edges and its interfaces. Every pin is on the die
 boundary on the layer of 1.0 (M4 west and east, M5 north and south), each bus
 in bit order from bit 0. The table below gives the pins by edge as placed in
-runs ``compact3`` and ``pass10``, measured from the die's south-west corner.
+runs ``compact3`` and ``pass10`` (``pass12`` is ``pass10``'s layout), measured
+from the die's south-west corner.
 
 ======  =====  =====  ==========================================  ==================
 Edge    Layer  Pins   Ports, in order along the edge              Span (um)
@@ -430,17 +432,20 @@ x = 2.517 um (left edges), centred on the core.
 -----------------------------
 
 The table below gives the clock arrival at the ``clk`` pin's registers, as
-the clock-arrival table of run ``compact3`` states it at SS and FF
-(``runs/clock_arrival_compact3.rpt``), on that run's routed database. The top level
-balances the mean flop arrival at the pin, as for 1.0 (section 3).
+the clock-arrival table of run ``pass12`` states it at SS and FF
+(``runs/clock_arrival_pass12.rpt``), on that run's final database. The top
+level balances the mean flop arrival at the pin, as for 1.0 (section 3).
 
 ====================  ==========  ==========
 Figure                SS          FF
 ====================  ==========  ==========
-Flop mean             281.8 ps    194.0 ps
-Insertion             299.0 ps    211.1 ps
-Skew window           49.9 ps     41.0 ps
+Flop mean             278.1 ps    191.5 ps
+Insertion             292.1 ps    209.2 ps
+Skew window           42.9 ps     45.5 ps
 ====================  ==========  ==========
+
+The ``ring_clk`` flops have a mean of 317.6 ps at SS and 196.3 ps at FF,
+with windows of 11.4 and 10.0 ps, in the same table.
 
 The chains are eight from ``scan_in[i]`` to ``scan_out[i]``, of 1,266 and
 1,267 flops, 10,134 in all with the spare flops. The ``ring_clk`` flops open
@@ -452,9 +457,10 @@ inverted, and a chain of 1,266 returns it as it went in. The chain file
 Spare clusters of 1.1 (section 10) stand in 21 windows of 40.8 x 44.6 um, of
 28 in the core, where at most half the window is macro. They were placed
 before the clock tree, so their 42 flops are ordinary leaves of the tree and
-links of the chains. At TT their highest clock-pin slew is 23.5 ps, under the
-40.0 ps of the other flops (run ``compact3``), and every spare flop's arrival lies inside
-the others' range at SS, TT and FF (finding E7 does not recur). The windows are those of the spare step's report in the placement log
+links of the chains. At TT their highest clock-pin slew is 29.6 ps, under the
+47.7 ps of the other flops (run ``pass12``), and every spare flop's arrival
+lies inside the others' range at SS, TT and FF (finding E7 does not
+recur). The windows are those of the spare step's report in the placement log
 (``3_3_place_gp.log``, messages FLW-1004 and FLW-1005).
 
 12.3 Power
@@ -463,8 +469,9 @@ the others' range at SS, TT and FF (finding E7 does not recur). The windows are 
 The grid is that of 1.0 with the M5 and M9 straps centred on the core. The
 power at the workload is 86.3 mW, of which 63.7 mW is in the SRAMs. The
 static drop is 1.54% on VDD and 1.59% on VSS (11.1 mV), at the gain SRAM,
-by the sign-off's analysis of run ``pass10``'s routed database before its
-closing ECO (``runs/pass10.rst``, section 3).
+by the sign-off's analysis of run ``pass12``'s final database, as on run
+``pass10``'s routed database before the ECO (``runs/pass10.rst``, section
+3).
 
 12.4 Differences from 1.2
 -------------------------

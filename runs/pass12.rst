@@ -68,3 +68,14 @@ The Liberty views of this build (``rpe_slow.lib``, ``rpe_fast.lib``) are
 committed to ``handoff/2.0/``; its LEF equals run ``compact3``'s. A clean
 build of the same commit must repeat them for ``rebuilt`` to pass, as the
 flow gives the same layout at a fixed thread count.
+
+4. Clock table and picture
+==========================
+
+The clock-arrival table of the final database at SS and FF is
+``runs/clock_arrival_pass12.rpt`` (``make compact-clock-table
+CLOCK_RUN=pass12``): flop mean 278.1 and 191.5 ps, insertion 292.1 and
+209.2 ps, window 42.9 and 45.5 ps for ``clk``. The routed picture with its
+fillers is ``runs/layout_compact_final.png`` (``make compact-picture
+PICTURE_ODB=build/flow/compact_eco/results/asap7/rpe/compact_eco/6_final.odb
+PICTURE_NAME=compact_final PICTURE_WIRES=routed``).

@@ -32,6 +32,8 @@ stay buildable.
 
 ![Placed layout of release 2.0, run compact3](runs/layout_compact_place_small.png)
 
+![Routed layout of release 2.0 with its fillers, run pass12](runs/layout_compact_final_small.png)
+
 ![Routed layout of release 1.2, reused spares in red and spares left in green, run metal2](runs/layout_eco12_small.png)
 
 **Release 2.0 is open, not signed off.** Its flow, checks, configuration
