@@ -15,6 +15,22 @@ rpe,setup_slack_ns,0.040409
 rpe,synth_cells,93624
 rpe,timed_endpoints,45632
 rpe,wire_length_um,582569
+rpe_compact,bench_grid_pass_cycles,132152
+rpe_compact,bench_lanes,2
+rpe_compact,cell_area_um2,11917.2
+rpe_compact,core_area_um2,50991.4
+rpe_compact,die_area_um2,53015.3
+rpe_compact,excepted_endpoints,184
+rpe_compact,exceptions,10
+rpe_compact,grid_pass_overhead_cycles,1080
+rpe_compact,hold_slack_ns,0.00719
+rpe_compact,max_delays_ns,1
+rpe_compact,period_ns,1
+rpe_compact,power_mw,86.3418
+rpe_compact,setup_slack_ns,0.023698
+rpe_compact,synth_cells,92687
+rpe_compact,timed_endpoints,45794
+rpe_compact,wire_length_um,598661
 rpe_eco,bench_grid_pass_cycles,132152
 rpe_eco,bench_lanes,2
 rpe_eco,cell_area_um2,12020
