@@ -392,12 +392,11 @@ signoff-compact`` builds the GDS, netlist, SPEF and SDC views into
 scan interface are those of release 1.2, and release 1.2 stays the design for
 the present slot.
 
-Release 2.0 is not signed off yet. The figures below come from run
-``pass12``, the derivative's ECO stage on the routed database of run
-``pass10`` (``runs/pass12.rst``), whose sign-off passed every check but the
-comparison with the views committed before it and the record row. The
-views in ``handoff/2.0/`` are run ``pass12``'s; a clean build must repeat
-them before the release.
+Release 2.0 is signed off on run ``pass13``, one ``make signoff-compact``
+from a clean clone of ``5618353``, and its release run (``runs/pass13.rst``).
+The figures below come from run ``pass12`` (``runs/pass12.rst``), whose
+final database and views run ``pass13`` repeats by their digests. The views
+in ``handoff/2.0/`` are those of both runs.
 
 12.1 Outline and pins
 ---------------------

@@ -13,55 +13,56 @@ with 5% OCV, 10% derate on the SRAMs and 30 ps of setup uncertainty. A dash
 means that the stage did not produce the figure. Each run has a record in this
 folder.
 
-===========  ==================  ========  ========  =========  ========  ===  ==================================
-Run          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area
-===========  ==================  ========  ========  =========  ========  ===  ==================================
-``trial``    synthesis           --        --        --         --        --   103,372 cells, 33,867 um2
-``lanes2``   detailed placement  +64.1     0         --         --        --   93,269 cells, 11,085 um2; 52.02%
-``early``    early sign-off      --        --        --         --        --   5 of 5 checks passed on ``base``
-``base``     detailed placement  +99.5     0         --         --        --   93,624 cells, 11,143 um2; 52.00%
-``bench``    bench and mutants   --        --        --         --        --   16 of 16 bench items; 26 of 30
-``stitch``   logic checks        --        --        --         --        --   8 chains of 1259; crossings 7 of 7
-``base``     clock tree          +2.8      0         +9.0       --        --   10,230 hold buffers
-``base``     global route        --        --        --         0         --   14.7% of routing resources
-``base``     detailed routing    -96.7     -3,086    -43.3      0         12   94,690 cells, 12,318 um2; 53.84%
-``pass1``    detailed placement  +69.8     0         --         --        --   93,624 cells at synthesis; 52.00%
-``pass1``    clock tree          +1.3      0         +12.2      --        --   9,587 hold buffers
-``pass1``    global route        --        --        --         0         --   14.5% of routing resources
-``pass1``    detailed routing    -16.3     --        -13.0      0         0    598.2 mm, 927,836 vias
-``pass1``    ECO and sign-off    -44.8     -1,611    -4.6       --        *    94,612 cells, 12,328 um2; 53.85%
-``grid2``    power and IR        --        --        --         --        --   IR 1.39% VDD, 1.40% VSS on pass1
-``pass2``    clock tree          +54.6     0         +13.5      --        --   4,576 hold buffers
-``pass2``    global route        +16.2     0         +15.0      0         --   14.04% of routing resources
-``pass2``    detailed routing    +49.7     --        +2.4       0         0    581.5 mm, 896,035 vias
-``pass2``    ECO and sign-off    +49.5     0         +4.2       --        0    SIGNOFF PASS; 11,926 um2; 53.65%
-``pass3``    clock tree          +54.3     0         +9.1       --        --   insertion 353.9 ps (estimates)
-``pass3``    global route        +25.3     0         +14.6      0         --   14.07% of routing resources
-``pass4``    clock tree          +29.6     0         +11.3      --        --   4,678 hold buffers; insertion 349.4 ps
-``pass4``    global route        --        0         +15.0      0         --   14.08% of routing resources
-``pass4``    detailed routing    +40.5     --        +1.8       0         0    582.5 mm, 895,836 vias
-``pass4``    ECO and sign-off    +40.4     0         +3.5       --        0    SIGNOFF PASS at release; 11,929 um2
-``pass5``    make signoff        +40.4     0         +3.5       --        0    SIGNOFF PASS at 747d6ce; repeats pass4
-``gplfast``  global route        --        0         +15.0      0         --   14.05%; placement without routability mode
-``bench11``  bench and mutants   --        --        --         --        --   16 of 16 on 1.1; 29 of 30, 19 of 20
-``eco1``     1.1 ECO, sign-off   +40.6     0         +3.6       --        0    SIGNOFF PASS (``rpe_eco``); 12,020 um2
-``pass6``    make signoff, 1.0   +40.4     0         +3.5       --        0    equals ``pass5`` byte for byte
-``eco2``     1.1 release run     +40.6     0         +3.6       --        0    SIGNOFF PASS at ``ef7aecd``; equals ``eco1``
-``pass7``    make signoff, both  +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe`` and ``rpe_eco`` at ``98cd6db``
-``bench12``  bench and mutants   --        --        --         --        --   16 of 16 on 1.2; 30 of 30, 19 of 20
-``metal1``   1.2 ECO, sign-off   +40.6     0         +3.6       --        12   28 passed; corner spacing on new wires
-``metal2``   1.2 ECO layout      --        --        --         --        0    21 of 21 nets routed; 10 spares used
-``pass8``    make signoff, 1.2   +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe_metal``; equals ``metal2``
-``pass9``    make signoff, 1.2   +40.6     0         +3.6       --        0    one go at ``25195d3``; equals ``pass8``
+============  ==================  ========  ========  =========  ========  ===  ==================================
+Run           Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area
+============  ==================  ========  ========  =========  ========  ===  ==================================
+``trial``     synthesis           --        --        --         --        --   103,372 cells, 33,867 um2
+``lanes2``    detailed placement  +64.1     0         --         --        --   93,269 cells, 11,085 um2; 52.02%
+``early``     early sign-off      --        --        --         --        --   5 of 5 checks passed on ``base``
+``base``      detailed placement  +99.5     0         --         --        --   93,624 cells, 11,143 um2; 52.00%
+``bench``     bench and mutants   --        --        --         --        --   16 of 16 bench items; 26 of 30
+``stitch``    logic checks        --        --        --         --        --   8 chains of 1259; crossings 7 of 7
+``base``      clock tree          +2.8      0         +9.0       --        --   10,230 hold buffers
+``base``      global route        --        --        --         0         --   14.7% of routing resources
+``base``      detailed routing    -96.7     -3,086    -43.3      0         12   94,690 cells, 12,318 um2; 53.84%
+``pass1``     detailed placement  +69.8     0         --         --        --   93,624 cells at synthesis; 52.00%
+``pass1``     clock tree          +1.3      0         +12.2      --        --   9,587 hold buffers
+``pass1``     global route        --        --        --         0         --   14.5% of routing resources
+``pass1``     detailed routing    -16.3     --        -13.0      0         0    598.2 mm, 927,836 vias
+``pass1``     ECO and sign-off    -44.8     -1,611    -4.6       --        *    94,612 cells, 12,328 um2; 53.85%
+``grid2``     power and IR        --        --        --         --        --   IR 1.39% VDD, 1.40% VSS on pass1
+``pass2``     clock tree          +54.6     0         +13.5      --        --   4,576 hold buffers
+``pass2``     global route        +16.2     0         +15.0      0         --   14.04% of routing resources
+``pass2``     detailed routing    +49.7     --        +2.4       0         0    581.5 mm, 896,035 vias
+``pass2``     ECO and sign-off    +49.5     0         +4.2       --        0    SIGNOFF PASS; 11,926 um2; 53.65%
+``pass3``     clock tree          +54.3     0         +9.1       --        --   insertion 353.9 ps (estimates)
+``pass3``     global route        +25.3     0         +14.6      0         --   14.07% of routing resources
+``pass4``     clock tree          +29.6     0         +11.3      --        --   4,678 hold buffers; insertion 349.4 ps
+``pass4``     global route        --        0         +15.0      0         --   14.08% of routing resources
+``pass4``     detailed routing    +40.5     --        +1.8       0         0    582.5 mm, 895,836 vias
+``pass4``     ECO and sign-off    +40.4     0         +3.5       --        0    SIGNOFF PASS at release; 11,929 um2
+``pass5``     make signoff        +40.4     0         +3.5       --        0    SIGNOFF PASS at 747d6ce; repeats pass4
+``gplfast``   global route        --        0         +15.0      0         --   14.05%; placement without routability mode
+``bench11``   bench and mutants   --        --        --         --        --   16 of 16 on 1.1; 29 of 30, 19 of 20
+``eco1``      1.1 ECO, sign-off   +40.6     0         +3.6       --        0    SIGNOFF PASS (``rpe_eco``); 12,020 um2
+``pass6``     make signoff, 1.0   +40.4     0         +3.5       --        0    equals ``pass5`` byte for byte
+``eco2``      1.1 release run     +40.6     0         +3.6       --        0    SIGNOFF PASS at ``ef7aecd``; equals ``eco1``
+``pass7``     make signoff, both  +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe`` and ``rpe_eco`` at ``98cd6db``
+``bench12``   bench and mutants   --        --        --         --        --   16 of 16 on 1.2; 30 of 30, 19 of 20
+``metal1``    1.2 ECO, sign-off   +40.6     0         +3.6       --        12   28 passed; corner spacing on new wires
+``metal2``    1.2 ECO layout      --        --        --         --        0    21 of 21 nets routed; 10 spares used
+``pass8``     make signoff, 1.2   +40.6     0         +3.6       --        0    SIGNOFF PASS ``rpe_metal``; equals ``metal2``
+``pass9``     make signoff, 1.2   +40.6     0         +3.6       --        0    one go at ``25195d3``; equals ``pass8``
 ``compact1``  global route        +15.2     0         +15.0      0         --   2.0 floorplan trial; 20.02%; south pins crowded
 ``compact3``  placement           +40.9     0         --         --        --   2.0 floorplan kept; fills 29 to 56%
 ``compact3``  global route        +15.4     0         +15.0      0         --   19.97% of routing resources
 ``compact3``  detailed routing    --        --        --         0         0    599.8 mm, 894,273 vias, 32 min
 ``compact3``  ECO and sign-off    +19.4     0         -3.5       --        0    26 passed; grid, ir, slack, record fail
-``pass10``   detailed routing    +15.5     0         +15.0      0         0    ``make signoff-compact``; ECO stopped (DRT-1231)
-``pass11``   ECO and sign-off    +24.1     0         -4.3       --        0    own ECO on ``pass10``'s build; 26 passed; removal miss
-``pass12``   ECO and sign-off    +23.7     0         +7.2       --        0    own two ECO sessions; 27 passed; rebuilt, record fail
-===========  ==================  ========  ========  =========  ========  ===  ==================================
+``pass10``    detailed routing    +15.5     0         +15.0      0         0    ``make signoff-compact``; ECO stopped (DRT-1231)
+``pass11``    ECO and sign-off    +24.1     0         -4.3       --        0    own ECO on ``pass10``'s build; 26 passed; removal miss
+``pass12``    ECO and sign-off    +23.7     0         +7.2       --        0    own two ECO sessions; 27 passed; rebuilt, record fail
+``pass13``    signoff-compact     +23.7     0         +7.2       --        0    one go at ``5618353``; SIGNOFF PASS; as ``pass12``
+============  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
 ``base`` rows are this checkout's run, placed at 81.7 ps of setup slack.
@@ -98,7 +99,9 @@ global-route repair and the routed result, and its ECO stage stopped. Run
 the shift-mode removal miss of the core reset synchronizer at FF. Run
 ``pass12`` is the derivative's own shift-mode and function-mode ECO sessions
 on the same build; its row is the sign-off command's, which failed only the
-comparison with the views of run ``compact3`` and the missing record row.
+comparison with the views of run ``compact3`` and the missing record row. Run
+``pass13`` is one ``make signoff-compact`` from a clean clone of ``5618353``
+with ``--record``, whose row is the sign-off command's.
 
 The records are:
 
@@ -141,6 +144,8 @@ The records are:
   function-mode one, whose routing stopped,
 * ``pass12.rst``: the derivative's two ECO sessions on run ``pass10``'s
   build, its sign-off and own checks, and the views committed from it,
+* ``pass13.rst``: ``make signoff-compact`` from a clean clone with SIGNOFF
+  PASS and the release run of 2.0,
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

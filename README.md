@@ -36,29 +36,28 @@ stay buildable.
 
 ![Routed layout of release 1.2, reused spares in red and spares left in green, run metal2](runs/layout_eco12_small.png)
 
-**Release 2.0 is open, not signed off.** Its flow, checks, configuration
-(`signoff/rpe_compact.toml`) and `make signoff-compact` are in `compact/` and
-the last section of the Makefile. Run `compact3` (`runs/compact3.rst`) is
-the first full layout: with the die at 53,015.3 um2 it passed 26 sign-off
-checks, among them `equiv`, `rtl`, `drc`, `lvs`, `routing`, `clocks` and
-`goals`, with setup at +19.4 ps, and failed `grid`, `ir` and `slack`
-(399 spare cells off the supply nets, shift hold at -3.5 ps on
-`scan_in[4]`) and `record`. Both faults are fixed in `442e266`. Run
-`pass10` (`runs/pass10.rst`), one `make signoff-compact NUM_CORES=12
-SIGNOFF_FLAGS=--record` from a clean clone of `442e266`, routed with no
-violation and stopped after 1 h 47 min in the closing ECO stage on a scan
-input that the router could not reach (DRT-1231), so it made no final
-database. The derivative now has an ECO stage of its own
-(`compact/scripts/eco_shift.tcl` and `compact/scripts/eco.tcl`): shift-mode
-hold is repaired first with the fast corner alone and the parasitics read
-before the SDC, and the first function-mode round routes every signal net
-again along its global route. On run `pass10`'s build it gave (run
-`pass12`, `runs/pass12.rst`) setup +23.7 ps, shift-mode hold +7.2 ps, IR
-drop 1.59% and 0 DRC violations; the sign-off passed 27 checks and failed
-only `rebuilt` (the views of run `compact3` were committed then) and
-`record` (no row yet), and every own check passed. The views in
-`handoff/2.0/` are run `pass12`'s; a clean `make signoff-compact` with
-`--record` and the release run are open.
+**Release 2.0 is signed off on run `pass13`, with the design files of
+`5618353`.** Its flow, checks, configuration (`signoff/rpe_compact.toml`)
+and `make signoff-compact` are in `compact/` and the last section of the
+Makefile. Run `pass13` (`runs/pass13.rst`) is one uninterrupted `make
+signoff-compact NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of
+`5618353` with an empty build folder: 2 h 6 min, peak resident set 35.3 GB,
+exit status 0, **SIGNOFF PASS** for `rpe_compact` (28 passed) and every own
+check passing on the 2.0 database, with the die at 53,015.3 um2. Its final
+database and views equal those of run `pass12` by their digests, and its
+`record` rows are in `runs/signoff.csv` (`fa89eba`). The release run
+(`signoff run signoff/rpe_compact.toml --release -j 12` at `fa89eba`, on
+that build, in a clone beside the lock) gave **SIGNOFF PASS**, 30 passed
+with `lock` 3 of 3 and `record` 18 of 18. The `make signoff-compact` run's
+clone lay outside the project's parent folder, so its `lock` was not
+applicable; the release run compared it. The way there: run `compact3`
+(`runs/compact3.rst`) was the first full layout; run `pass10`
+(`runs/pass10.rst`) stopped in the 1.0 ECO session (DRT-1231); runs
+`pass11` and `pass12` (`runs/pass11.rst`, `runs/pass12.rst`) gave the
+derivative its own ECO stage (`compact/scripts/eco_shift.tcl`: shift-mode
+hold repaired first with the fast corner alone and the parasitics read
+before the SDC; `compact/scripts/eco.tcl`: the first function-mode round
+routes every signal net again along its global route).
 
 **Release 1.2 is signed off on run `pass9`, with the design files of
 `3511e48`** (RTL and bench patches, ECO scripts, configuration and views).
@@ -139,74 +138,78 @@ holds the three sets (`rpe_metal` rows from run `pass8`, which run `pass9`
 wrote again unchanged, `rpe_eco` rows from
 run `pass7`, `rpe` rows unchanged since run `pass4`). Measured figures were produced by
 the design files of `3511e48` (1.2) and by commits `98cd6db` (1.1) and
-`747d6ce` (1.0). Release 2.0 is not signed off. Its figures come from run
-`compact3` (flow of `1261f35`) and run `pass10` (`442e266`), and each cell
-names its run.
+`747d6ce` (1.0). Release 2.0's figures come from run `pass13`, one `make
+signoff-compact` from a clean clone of `5618353` (`rpe_compact` rows of
+`runs/signoff.csv`), which equals run `pass12`'s layout and views.
 
-| Target | Specification | Release 2.0 (open; `pass12`) | Release 1.2 (`pass9`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
+| Target | Specification | Release 2.0 (`pass13`) | Release 1.2 (`pass9`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: 27 passed, failed `rebuilt` (views of `compact3` then committed) and `record` (no row) (`pass12`) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff-compact` (28 passed) and with `--release` (30 passed, 4 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
 | Frozen 1.0 layout | no 1.0 cell moved, removed or resized | -- (a new layout) | -- | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
 | Function of 1.1 | equal to the 1.1 RTL | -- | -- | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
 | Frozen 1.1 layout | no cell added, removed, resized or moved; base layers and clock tree kept | -- (no `[frozen]` table) | 0 added, 0 removed, 0 resized, 0 moved; 21 nets routed again, the 21 touched | -- | -- |
-| Function of 1.2 | equal to the 1.2 RTL | `equiv` against the 1.2 synthesis and `rtl` pass (`pass12`) | `equiv` against the resynthesized 1.2 RTL and `rtl` against the 1.2 Verilog pass | -- | -- |
+| Function of 1.2 | equal to the 1.2 RTL | `equiv` against the 1.2 synthesis and `rtl` pass (`pass13`) | `equiv` against the resynthesized 1.2 RTL and `rtl` against the 1.2 Verilog pass | -- | -- |
 | Nets routed again against nets touched | no untouched net changed | -- | 21 of 21; 0 untouched nets changed (`make metal-route-check`) | -- | -- |
-| Setup slack, all modes and corners | at least 0 | +23.7 ps (`func`, SS, `pass12`) | +40.6 ps (`func`, SS) | +40.6 ps (`func`, SS) | +40.4 ps |
-| Hold slack, all modes and corners | at least 0 | +7.3 ps (FF); removal +7.2 ps (`shift`, FF) (`pass12`) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
+| Setup slack, all modes and corners | at least 0 | +23.7 ps (`func`, SS, `pass13`) | +40.6 ps (`func`, SS) | +40.6 ps (`func`, SS) | +40.4 ps |
+| Hold slack, all modes and corners | at least 0 | +7.3 ps (FF); removal +7.2 ps (`shift`, FF) (`pass13`) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
 | Worst paths through the new logic | at least 0 | -- | setup +198.2 ps, hold +20.7 ps (`make metal-paths`) | setup +98.8 ps, hold +16.2 ps (`make eco-paths`) | -- |
-| Port registers near the mean clock arrival | within 50 ps | 17.7 ps (`pass12`) | 25.4 ps | 25.4 ps | 25.3 ps |
-| Clock-pin slew at TT | at most 60 ps | 47.7 ps; spare flops 29.6 ps (`pass12`) | 57.4 ps (a spare flop, as in 1.1) | 57.4 ps (a spare flop) | 27.3 ps |
-| Clock insertion delay (own table, routed) | at most 350 ps | 292.1 ps SS, 209.2 ps FF (`pass12`) | 329.2 ps SS, 228.4 ps FF (unchanged) | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
-| Skew window, flops and SRAM pins (own table) | at most 80 ps | 42.9 ps SS, 45.5 ps FF (`pass12`) | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
-| Static IR drop | at most 2% per rail | 1.59% (11.1 mV, VSS) at 86.3 mW, at the gain SRAM (`pass12`) | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
-| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass (`pass12`) | pass | pass | pass |
-| Hand-off views equal the committed ones | `rebuilt` | 1 of 3 against the views of `compact3`; `pass12`'s views committed since | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
-| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 511 M7 shapes (`pass12`) | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
-| Scan chains | 8 of equal length, shift simulated | 8 of 1,266 and 1,267 flops, one lockup latch, ring flops on chain 3; shift passes (`pass12`) | those of 1.1 and its chain file; shift passes | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
+| Port registers near the mean clock arrival | within 50 ps | 17.7 ps (`pass13`) | 25.4 ps | 25.4 ps | 25.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 47.7 ps; spare flops 29.6 ps (`pass13`) | 57.4 ps (a spare flop, as in 1.1) | 57.4 ps (a spare flop) | 27.3 ps |
+| Clock insertion delay (own table, routed) | at most 350 ps | 292.1 ps SS, 209.2 ps FF (`pass13`) | 329.2 ps SS, 228.4 ps FF (unchanged) | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
+| Skew window, flops and SRAM pins (own table) | at most 80 ps | 42.9 ps SS, 45.5 ps FF (`pass13`) | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
+| Static IR drop | at most 2% per rail | 1.59% (11.1 mV, VSS) at 86.3 mW, at the gain SRAM (`pass13`) | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
+| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass (`pass13`) | pass | pass | pass |
+| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 (`handoff/2.0/`, LEF equal to run `compact3`'s) | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
+| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 511 M7 shapes (`pass13`) | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
+| Scan chains | 8 of equal length, shift simulated | 8 of 1,266 and 1,267 flops, one lockup latch, ring flops on chain 3; shift passes (`pass13`) | those of 1.1 and its chain file; shift passes | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
 | Spare cells | about one cluster per 40 x 40 um | 21 clusters, 441 cells, 49.3 um2, 42 spare flops placed before the tree | 10 of 620 used in 2 clusters; 610 left, 29 clusters untouched | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
-| Hold buffers | under 10% of cell area | 3.01% (`pass12`) | 2.96% | 2.96% | 2.97% |
-| SLVT share | at most 25% of cells | 8.70% (`pass12`) | 16.03% | 16.03% | 16.17% |
-| Utilization and aspect | 52%, 1.6:1 | 65.05% at synthesis, 67.32% routed; core 1.6009 (`pass12`) | 53.80% routed; 1.6000 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
-| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (`pass12`) | 132,152 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
+| Hold buffers | under 10% of cell area | 3.01% (`pass13`) | 2.96% | 2.96% | 2.97% |
+| SLVT share | at most 25% of cells | 8.70% (`pass13`) | 16.03% | 16.03% | 16.17% |
+| Utilization and aspect | 52%, 1.6:1 | 65.05% at synthesis, 67.32% routed; core 1.6009 (`pass13`) | 53.80% routed; 1.6000 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
+| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (`pass13`) | 132,152 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
 | Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 92,687 (1.2 RTL) | 92,687 (1.2 RTL) | 93,087 (1.1 RTL) | 93,624 |
-| Bench on RTL | every run passes | 16 of 16 items (`pass12`) | 16 of 16 items (release run) | 16 of 16 items (release run) | 16 of 16 |
-| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (`pass12`) | 99.07% of lines, 98.08% of branches (release run) | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (`pass12`) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
-| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (`pass12`) | 24 of 24 items (release run) | 24 of 24 items (release run) | 24 of 24 |
-| Four-state simulation | no control output unknown after reset | pass on the 1.2 RTL (`pass12`) | pass on the 1.2 RTL | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
-| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate; `pass12`) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
+| Bench on RTL | every run passes | 16 of 16 items (`pass13`) | 16 of 16 items (release run) | 16 of 16 items (release run) | 16 of 16 |
+| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (`pass13`) | 99.07% of lines, 98.08% of branches (release run) | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (`pass13`) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (`pass13`) | 24 of 24 items (release run) | 24 of 24 items (release run) | 24 of 24 |
+| Four-state simulation | no control output unknown after reset | pass on the 1.2 RTL (`pass13`) | pass on the 1.2 RTL | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
+| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate; `pass13`) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
 | Die area (release 2.0) | at most 53,800 um2 | 53,015.3 um2, 290.034 x 182.790 um | -- | -- | -- |
 
 ## Closed and open
 
-Release 2.0 (issue in work, nothing of it signed off):
+Closed in release 2.0:
 
-* closed: the lock of 2.0 copied, with the testbench, cases, bench patches
-  and design file unchanged; the outline from the measured 1.2 netlist at
-  65% and 1.6:1 with 2.16 um margins, and the outline script's stop above the
-  cell-area ceiling (specification, section 7.5); the macro columns of 1.0
-  with the bare floorplan legal with its taps and the early sign-off passing
-  before any placement (review finding C1); channels sized from the per-unit
-  area (`compact/unit_area.rpt`) with every region under 70% after
-  placement; pins by script with the clock pin mid-south; the floorplan
-  check, seen to fail on the 1.0 outline; spares placed before the tree and
-  stitched, their flops' TT slew 29.6 ps against 47.7 ps for the other
-  flops (finding E7 does not recur, run `pass12`); the
-  SDC views in a stable line order (finding E10: three sessions gave the
-  same text); the digest list of the 1.x inputs in CI, seen to fail on a
-  changed input (review finding C4); review rows C1 to C5;
-  the test command (`make ci-2`) passed on clean clones of `1261f35` in
-  1,647 s and of `793b254` in 1,919 s on this machine, each beside a
-  twelve-thread flow run, and CI passed the landing of `446ce2a` in
-  1,484 s; the closing ECO stage of the derivative's own, which routed and
-  closed timing on run `pass10`'s build (run `pass12`: setup +23.7 ps,
-  shift-mode removal +7.2 ps at FF, 0 DRC violations), and with it the IR
-  drop of the final database (1.59%, under 1.8%, so the channel straps
-  were kept); the views of that build in `handoff/2.0/`;
-* open: a `make signoff-compact` from a clean checkout with SIGNOFF PASS,
-  which must repeat run `pass12`'s views, and its `record` rows; the
-  release run; the integration notes' figures (section 12), which come from
-  runs `compact3` and `pass10`.
+* the lock of 2.0 copied, with the testbench, cases, bench patches and
+  design file unchanged, and compared by the release run (3 of 3); the
+  outline from the measured 1.2 netlist at 65% and 1.6:1 with 2.16 um
+  margins, and the outline script's stop above the cell-area ceiling
+  (specification, section 7.5); the macro columns of 1.0 with the bare
+  floorplan legal with its taps and the early sign-off passing before any
+  placement (review finding C1); channels sized from the per-unit area
+  (`compact/unit_area.rpt`) with every region under 70% after placement;
+  pins by script with the clock pin mid-south; the floorplan check, seen to
+  fail on the 1.0 outline; the grid of 1.0 with centred straps and a final
+  IR drop of 1.59%, under 1.8%, so the channel straps were kept (finding
+  C3); spares placed before the tree and stitched, their flops' TT slew
+  29.6 ps against 47.7 ps for the other flops (finding E7 does not recur);
+  the closing ECO stage of the derivative's own; the SDC views in a stable
+  line order (finding E10: three sessions gave the same text, and runs
+  `pass12` and `pass13` the same digests); the digest list of the 1.x
+  inputs in CI, seen to fail on a changed input (review finding C4); review
+  rows C1 to C5; `make signoff-compact` from a clean clone with SIGNOFF
+  PASS, its `record` rows and the release run with SIGNOFF PASS (run
+  `pass13`); the views of that build in `handoff/2.0/`; the integration
+  notes' section 12 with run `pass12`'s figures, which run `pass13`
+  repeats; the test command (`make ci-2`) passed on clean clones of
+  `1261f35` in 1,647 s and of `793b254` in 1,919 s on this machine, and CI
+  passed the landing of `446ce2a` in 1,484 s;
+* open: the CI run of this landing is not known yet. The sign-off's ECO
+  sessions read port budgets from a register chosen with the clock gates'
+  Liberty conditions, which the sign-off drops (3.6 ps of removal slack on
+  run `pass11`'s database, `runs/pass11.rst`, section 3); the shift-mode
+  session aims at 10 ps to cover it, and the function-mode session keeps
+  the 1.0 loading order, so its budgets are measured before parasitics.
 
 Closed in release 1.2:
 
@@ -379,13 +382,14 @@ out `98cd6db`.
 `make signoff-compact` builds release 2.0 from a clean checkout: it makes the
 1.2 source copy (`make compact-source`), takes the 1.2 synthesis
 (`synth12`), runs the derivative's flow through the closing ECO stage (`make
-compact-layout`), builds the views into `build/handoff20/` (`make
+compact-layout`; its shift-mode and function-mode sessions are
+`compact/scripts/eco_shift.tcl` and `compact/scripts/eco.tcl`), builds the views into `build/handoff20/` (`make
 compact-handoff`; `make compact-handoff-update` renews `handoff/2.0/`) and
 runs `signoff run signoff/rpe_compact.toml` beside the own checks of
 `compact/own_checks.sh` (`make compact-own-checks`). It edits no input of
 the 1.x builds, and `make release-inputs` holds those inputs to
-`tests/release/inputs.txt`. Run `pass10` reached the ECO stage in 1 h 47
-min at twelve threads, with a peak of 35.6 GB, so it must not run beside
-`make signoff`. Other targets are `make compact-place`, `make compact-bare`,
+`tests/release/inputs.txt`. Run `pass13` took 2 h 6 min at twelve threads
+(`NUM_CORES=12`; the layout repeats at a fixed thread count), with a peak
+resident set of 35.3 GB, so it must not run beside `make signoff`. Other targets are `make compact-place`, `make compact-bare`,
 `make compact-check`, `make compact-early`, `make compact-unit-area` and
 `make compact-picture`.
