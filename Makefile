@@ -573,3 +573,11 @@ ci-2:
 	$(MAKE) compact-source
 	$(MAKE) -j3 --output-sync=recurse ci-tests ci-compact-releases ci-compact
 	$(MAKE) release-inputs
+
+# ---------------------------------------------------------------------------
+# Release 3.0: the 1.2 function at 1.1 GHz in the 1.0 outline
+# ---------------------------------------------------------------------------
+
+# Nothing above this section changes for 3.0. tests/release/inputs.txt holds
+# the digests of every file that the 1.x and 2.0 builds read, this
+# Makefile's text above this section among them.
