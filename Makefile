@@ -581,3 +581,34 @@ ci-2:
 # Nothing above this section changes for 3.0. tests/release/inputs.txt holds
 # the digests of every file that the 1.x and 2.0 builds read, this
 # Makefile's text above this section among them.
+FAST_SRC     := build/fast/src
+FAST_PATCHES := $(sort $(wildcard fast/rtl/*.patch))
+FAST_CONFIG  := signoff/rpe_fast.toml
+FAST_RESULTS := build/flow/fast/results/asap7/rpe/fast
+FAST_FINAL   := build/flow/fast_eco/results/asap7/rpe/fast_eco
+FAST_HANDOFF := build/handoff30
+
+.PHONY: fast-source fast-bench fast-verify fast-synth fast-place
+
+# The 3.0 sources: the 1.2 source copy with the 3.0 changes, one patch a
+# unit, each with its reason. The copy is rewritten only where its content
+# changes, so that a finished stage stays current.
+fast-source:
+	rm -rf build/fast/new
+	mkdir -p build/fast/new $(FAST_SRC)
+	cp -a rtl tb build/fast/new/
+	for patch in $(METAL_PATCHES) $(FAST_PATCHES); do patch -s -p1 -d build/fast/new < $$patch || exit 1; done
+	rsync -rc --delete build/fast/new/ $(FAST_SRC)/
+	rm -rf build/fast/new
+
+fast-bench: fast-source
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/fast_bench
+
+fast-verify: fast-source
+	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/fast_verify
+
+fast-synth: fast-source
+	$(MAKE) -C fast synth NUM_CORES=$(NUM_CORES)
+
+fast-place: fast-source
+	$(MAKE) -C fast place NUM_CORES=$(NUM_CORES)
