@@ -83,7 +83,11 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         ?= 0.60
 export POST_GLOBAL_PLACE_TCL  = $(COMPACT_DIR)/scripts/spares.tcl
-export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/report_place.tcl
+# Setup is repaired at placement with ideal clocks, to a margin that covers
+# what the tree, clock OCV and wires took between placement and route in
+# 1.0 (28.5 ps) and 2.0 (17.2 ps)
+export PLACE_SETUP_MARGIN     = 40
+export POST_DETAIL_PLACE_TCL  = $(FAST_DIR)/scripts/place_repair.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree

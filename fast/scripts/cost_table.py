@@ -34,6 +34,7 @@ UNITS = [
 
 FAM_STAGE1 = re.compile(r"\.(u_k[123]|u_square_re|u_square_im|u_product_re|u_product_im)\.(sum_q|carry_q)\[")
 FAM_STAGE2 = re.compile(r"\.(u_k[123]|u_square_re|u_square_im|u_product_re|u_product_im)\.z\[")
+ACCUMULATE = re.compile(r"\.(accumulator_re|accumulator_im|sum_re|sum_im|sum_power|total)\[")
 SRAM       = re.compile(r"^u_\w*sram\w*$|^u_\w*sram_\d+\.")
 PORT       = re.compile(r"^[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?$")
 FANOUT_MIN = 16
@@ -69,6 +70,8 @@ def classify(start, end, fanout):
         return unit_of(end_reg), f"fam first stage ({fam_owner(end_reg)})"
     if FAM_STAGE2.search(end_reg):
         return unit_of(end_reg), f"fam adder stage ({fam_owner(end_reg)})"
+    if ACCUMULATE.search(end_reg):
+        return unit_of(end_reg), "accumulate"
     if SRAM.match(start):
         if end.startswith("dpd_rdata") or "u_dpd_port" in end:
             return "DPD port", "SRAM read, DPD read select"
