@@ -660,24 +660,28 @@ ci-base-tests:
 fast-layout: fast-source
 	$(MAKE) -C fast eco NUM_CORES=$(NUM_CORES)
 
-# The SDC views come from the 2.0 script, which writes them in a stable
-# line order
+# The layout views come from the 1.0 rules. The timing views and SDC views
+# have rules of their own below, made in a second call that leaves HANDOFF
+# alone, so that the 1.0 rules do not match them. The SDC views come from
+# the 2.0 script, which writes them in a stable line order.
 fast-handoff:
-	$(MAKE) $(addprefix $(FAST_HANDOFF)/,rpe.gds rpe.v rpe.lef rpe_slow.spef rpe_fast.spef rpe_slow.lib rpe_fast.lib) \
-	  FINAL=$(FAST_FINAL) HANDOFF=$(FAST_HANDOFF) FUNC_SDC=fast/constraints/rpe_func.sdc
-	$(MAKE) $(FAST_HANDOFF)/rpe_func.sdc $(FAST_HANDOFF)/rpe_shift.sdc
+	$(MAKE) $(addprefix $(FAST_HANDOFF)/,rpe.gds rpe.v rpe.lef rpe_slow.spef rpe_fast.spef) \
+	  FINAL=$(FAST_FINAL) HANDOFF=$(FAST_HANDOFF)
+	$(MAKE) $(addprefix $(FAST_HANDOFF)/,rpe_slow.lib rpe_fast.lib rpe_func.sdc rpe_shift.sdc)
 
 $(FAST_HANDOFF)/rpe_%.sdc: $(FAST_HANDOFF)/rpe_slow.spef compact/scripts/handoff_sdc.tcl
 	sdc=fast/constraints/rpe_$*.sdc; [[ $* == shift ]] && sdc=eco/constraints/rpe_shift.sdc; \
-	$(call handoff_session,HANDOFF_ODB=$(FAST_FINAL)/6_final.odb HANDOFF_SPEF_SLOW=$(FAST_HANDOFF)/rpe_slow.spef \
-	  HANDOFF_SPEF_FAST=$(FAST_HANDOFF)/rpe_fast.spef HANDOFF_SDC=$$sdc HANDOFF_SDC_OUT=$@ \
+	$(call handoff_session,$(FAST_HANDOFF_ENV) HANDOFF_SDC=$$sdc HANDOFF_SDC_OUT=$@ \
 	  $(HANDOFF_RUN) compact/scripts/handoff_sdc.tcl,$(FAST_HANDOFF)/rpe_$*_sdc.log)
 
 # The timing views read the 3.0 function-mode SDC through the views SDC
 # beside it
+FAST_HANDOFF_ENV := HANDOFF_ODB=$(FAST_FINAL)/6_final.odb HANDOFF_SPEF_SLOW=$(FAST_HANDOFF)/rpe_slow.spef \
+                    HANDOFF_SPEF_FAST=$(FAST_HANDOFF)/rpe_fast.spef
+
 $(FAST_HANDOFF)/rpe_%.lib: $(FAST_HANDOFF)/rpe_%.spef flow/scripts/handoff_model.tcl \
                            fast/constraints/rpe_views.sdc fast/constraints/rpe_func.sdc
-	$(call handoff_session,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=fast/constraints/rpe_views.sdc \
+	$(call handoff_session,$(FAST_HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=fast/constraints/rpe_views.sdc \
 	  HANDOFF_LIB=$@ $(HANDOFF_RUN) flow/scripts/handoff_model.tcl,$(FAST_HANDOFF)/rpe_$*_lib.log)
 
 fast-handoff-update: fast-handoff
