@@ -591,3 +591,71 @@ or run that covers it. C5 was rejected, and its row gives the reason.
        list (``signoff/pending``) holds no row for 2.0, and none for
        ``rpe``, ``rpe_eco`` or ``rpe_metal``.
      - the ``lock`` check of ``rpe_compact`` with the lock in place
+
+7. Release 3.0
+==============
+
+The plan of the 1.1 GHz speed grade (release 3.0) was reviewed against the
+requirements, the rest of the plan, the 1.2 RTL and the locked testbench
+before its first run. The table below gives the five findings (S1 to S5),
+the change that each led to and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``res_ready`` forms the load enable of the 68 result output flops and
+       enters the ``over_limit`` clear. The class was the worst of the first
+       1.0 sign-off (-44.8 ps) and loses 91 ps more at 909 ps. Registering
+       the enable alone makes the flag fall one edge late.
+     - high
+     - Two beat entries stand ahead of the port, which shows the entry at a
+       2-bit read pointer. ``res_ready`` loads only that pointer and the
+       ``over_limit`` clear, and the beat stage writes from registered state.
+     - the locked bench on the 3.0 RTL (16 of 16); the result-port unit test
+       ``fast/tests/unit/run.sh``, which compares the 1.2 and 3.0 evaluators
+       and catches five damaged copies; the ``res_ready`` class in the
+       placed table of run ``fast1`` (+51.4 ps, against +3.2 ps for 1.2)
+   * - S2
+     - The locked bench checks every cycle that a port can see, so a latency
+       sent to the pending list would leave 3.0 unsigned.
+     - high
+     - No port-visible cycle changes. New stages sit only on paths that no
+       port sees, and port paths are closed by placement and sizing.
+     - ``bench`` and ``gatesim`` of ``rpe_fast``; the port classes of runs
+       ``cost1`` and ``fast1``, none under +40 ps after the placement repair
+   * - S3
+     - The 1.0 floorplan check holds utilization at 52 +- 1%, which the
+       expected growth of 5 to 10% would fail.
+     - medium
+     - The release's own outline and floorplan check hold die and core equal
+       to 1.0's, report utilization with its reason and stop above 55%
+       (13,064 um2 of cells).
+     - ``fast/tests/outline_ceiling.sh``, seen to fail both checks on a
+       netlist padded to 13,100 um2; ``die_area_um2`` of ``rpe_fast``
+   * - S4
+     - CI takes 1,484 to 1,919 s with the 2.0 placement, and has no time to
+       place 3.0 beside it.
+     - medium
+     - ``make ci-3`` places 3.0 in place of 2.0 and runs its bench set; the
+       1.1, 1.2 and 2.0 inputs join the digest list, and their sets move to
+       their sign-off targets.
+     - ``make release-inputs`` in CI, seen to fail on a changed 2.0 input;
+       the CI time of the landing that adds 3.0, in the README
+   * - S5
+     - A ``fam`` already registers its carry-save pair before the adder, so
+       a cut there leaves the failing stage as long as before.
+     - low
+     - A ``fam`` with three stages registers its digit selects and
+       multiplicand after the recoder, in the correlator's products and
+       squares, the corrector's product, the lanes' products and the power
+       unit's squares.
+     - the ``fam`` and ``cmul`` stage tests in ``fast/tests/unit/``; the
+       cost table before (run ``cost1``, worst -27.0 ps placed) and after
+       (run ``fast1``, +20.9 ps placed before repair)

@@ -699,3 +699,67 @@ clock pin and the ring and test ports. The strip above the columns is 8.85 um
 (32 full-width rows), since the stacked SRAMs stand two rows apart. The M5 and
 M9 straps are centred on the core, so that no edge lies farther from a strap
 than the other.
+
+7.6 Speed grade
+---------------
+
+Release 3.0 is the release 1.2 function with ``clk`` at 1.1 GHz (909 ps) at
+SS, in the slot and outline of releases 1.0 to 1.2. Every other target of
+this specification stands, the port budgets in ps among them, since they are
+the partner logic's and the top-level wire's share. The grid pass keeps its
+bound in cycles, 262,144 / ``LANES`` + 2,000, which is 133,072 cycles or
+121 us at two lanes.
+
+The RTL is the 1.2 source copy with one change for each of six units, chosen
+from the failing paths of the 1.2 netlist at 909 ps (run ``cost1``). A
+``fam`` built with three stages registers its digit selects and its
+multiplicand after the recoder, so that the recoder, the carry-save tree and
+the adder each have a cycle. The table below gives the stage counts and what
+moves.
+
+==============================  ======  =============================================
+Operator                        Stages  Effect
+==============================  ======  =============================================
+correlator products, squares    3       correlate phase ends one cycle later
+corrector product               3       excitation writes and grid pass start one
+                                        cycle later
+lane products                   3       shadows load at edge 8 of a direction
+power unit squares              3       unit starts one cycle earlier, P(d) as in 1.2
+tracker products                2       as in 1.2
+==============================  ======  =============================================
+
+The lanes revisit each accumulator every 16 / ``LANES`` cycles, so their
+extra stage costs no throughput. The grid pass takes 132,153 cycles, one more
+than in 1.2.
+
+``res_ready`` no longer loads the result port's 68 output flops. Two beat
+entries stand ahead of the port, which shows the entry at a 2-bit read
+pointer. ``res_ready`` loads only that pointer, which advances at each edge
+with ``res_valid`` and ``res_ready`` high, and the clear of ``over_limit``,
+so the flag still falls at the edge that transfers the last beat of a clean
+pass. The beat stage writes an entry from registered state alone. With
+``res_ready`` held high every beat appears in the same cycle as in 1.2, and
+under back-pressure the entries take two beats where the output register
+took one. No cycle that a port can see changes.
+
+The slot fixes the outline, so utilization is a result of the netlist, not
+a target. It is the standard-cell area of the synthesized netlist plus the
+macro area, over the 64,044.8 um2 core. The outline script stops above 55%,
+which allows 13,064 um2 of cells. The table below gives the figures of the
+3.0 synthesis (run ``fast1``).
+
+=========================================  ============================
+Figure                                     Value
+=========================================  ============================
+Die                                        327.024 x 204.390 um
+Core                                       320.112 x 200.070 um
+Standard cells at synthesis                87,982 cells, 11,009.2 um2
+Macros                                     22 SRAMs, 22,160.5 um2
+Utilization at the synthesized netlist     51.79%
+Cell-area ceiling at 55%                   13,064.2 um2
+=========================================  ============================
+
+At 909 ps about 680 ps remain for logic and wire after the uncertainty,
+clock-to-output, setup and OCV. Placement repairs setup to a 40 ps margin
+with ideal clocks, which covers what the tree, clock OCV and the wires took
+between placement and route in releases 1.0 and 2.0.
