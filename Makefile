@@ -709,8 +709,11 @@ fast-clock-table:
 	    "# Do not edit." ""; \
 	  cat build/clock_table30/slow.rpt; echo; cat build/clock_table30/fast.rpt; } > runs/clock_arrival_$(CLOCK_RUN).rpt
 
+# PICTURE_NAME has a default above, so the 3.0 picture takes a name of its own
+FAST_PICTURE_ODB  ?= $(FAST_RESULTS)/3_place.odb
+FAST_PICTURE_NAME ?= fast_place
 fast-picture:
-	$(MAKE) picture PICTURE_ODB=$(or $(PICTURE_ODB),$(FAST_RESULTS)/3_place.odb) PICTURE_NAME=$(or $(PICTURE_NAME),fast_place)
+	$(MAKE) picture PICTURE_ODB=$(FAST_PICTURE_ODB) PICTURE_NAME=$(FAST_PICTURE_NAME)
 
 # Release 3.0 from a clean checkout to GDS, views and sign-off, with every
 # own check on its database
