@@ -619,8 +619,10 @@ fast-check:
 fast-early:
 	signoff run $(FAST_CONFIG) --early $(FAST_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/fast_early
 
+# The 3.0 unit tests, each on the 3.0 sources and on its damaged copies
 fast-unit: fast-source
-	bash fast/tests/unit/run.sh
+	bash fast/tests/unit/run.sh --self-test
+	bash fast/tests/stages/run.sh --self-test
 
 # ---------------------------------------------------------------------------
 # Continuous integration of release 3.0
