@@ -47,6 +47,22 @@ rpe_eco,setup_slack_ns,0.040553
 rpe_eco,synth_cells,93087
 rpe_eco,timed_endpoints,45832
 rpe_eco,wire_length_um,587676
+rpe_fast,bench_grid_pass_cycles,132153
+rpe_fast,bench_lanes,2
+rpe_fast,cell_area_um2,12101.1
+rpe_fast,core_area_um2,64044.8
+rpe_fast,die_area_um2,66840.4
+rpe_fast,excepted_endpoints,184
+rpe_fast,exceptions,10
+rpe_fast,grid_pass_overhead_cycles,1081
+rpe_fast,hold_slack_ns,0.000505
+rpe_fast,max_delays_ns,0.909
+rpe_fast,period_ns,0.909
+rpe_fast,power_mw,95.1513
+rpe_fast,setup_slack_ns,0.011343
+rpe_fast,synth_cells,87982
+rpe_fast,timed_endpoints,49418
+rpe_fast,wire_length_um,546661
 rpe_metal,bench_grid_pass_cycles,132152
 rpe_metal,bench_lanes,2
 rpe_metal,cell_area_um2,12020
