@@ -489,3 +489,91 @@ Chains                          1,269 or 1,270 flops            1,266 or 1,267 f
 Spares                          31 clusters, 610 cells free     21 clusters, 441 cells
 Views                           ``handoff/1.2/``                ``handoff/2.0/``
 ==============================  ==============================  ==============================
+
+13. Release 3.0
+===============
+
+Release 3.0 is the function of release 1.2 with ``clk`` at 1.1 GHz (909 ps)
+at SS, for a chip of the radio family that runs its core clock 10% faster,
+in the slot and outline of releases 1.0 to 1.2 (327.024 x 204.390 um). It is
+a new layout of the 3.0 netlist with the 1.0 macro columns, regions, pins,
+grid and designed clock distribution, and it has its own views in
+``handoff/3.0/`` (LEF abstract and SS and FF Liberty models). ``make
+signoff-fast`` builds the GDS, netlist, SPEF and SDC views into
+``build/handoff30/``. The figures below come from run ``pass14``
+(``runs/pass14.rst``).
+
+13.1 Clock and ports
+--------------------
+
+Everything that the 1.2 block times at ``clk`` is timed at 909 ps in
+function mode, with the 1.2 uncertainty (30 ps setup, 8 ps hold), derates
+and exceptions. The two bounds of one core period, on the clock crossings
+and on the reset release, are 909 ps. ``ring_clk`` and the shift mode stay at
+100 MHz. The port budgets are those of section 2.2 in ps, unchanged, and
+every cycle that a port can see is that of 1.2: DPD read data and
+``dpd_rvalid`` three cycles after the read is sampled, ``dpd_gnt`` low within
+two cycles of ``dpd_req`` low, ``over_limit`` high two cycles after an
+ignored ``slot_start`` and low in the cycle after the last transfer of a
+clean pass, and ``slot_start``, ``wt_ready`` and ``dpd_gnt`` accepted from
+edge 272 after a core reset.
+
+``res_ready`` no longer loads the result output register. Two beat entries
+stand ahead of the port, and ``res_valid``, ``res_last`` and ``res_data``
+come from a 2:1 select after them, whose select is a register. ``res_ready``
+loads only the 2-bit read pointer and the ``over_limit`` clear. Output setup
+at the result port is +49.5 ps at SS against the 450 ps budget. With
+``res_ready`` held high every beat appears in the 1.2 cycle. Under
+back-pressure the block holds one beat more, which the protocol does not
+show.
+
+The table below gives the clock arrival at the ``clk`` registers
+(``runs/clock_arrival_pass14.rpt``).
+
+====================  ==========  ==========
+Figure                SS          FF
+====================  ==========  ==========
+Flop mean             290.7 ps    201.3 ps
+Insertion             313.9 ps    225.6 ps
+Skew window           50.4 ps     51.9 ps
+====================  ==========  ==========
+
+The port registers lie within 17.0 ps (SS) and 19.4 ps (FF) of the mean,
+under 45.45 ps (5% of the period). The highest clock-pin slew at TT is 37.3
+ps.
+
+13.2 Chains, spares, power
+--------------------------
+
+The chains are eight from ``scan_in[i]`` to ``scan_out[i]``, of 1,381 and
+1,382 flops, 11,050 in all with the spare flops, with one lockup latch. The
+274 ``ring_clk`` flops open chain 3, as in 1.1, 1.2 and 2.0, so the shift
+constraints of 1.2 hold unchanged. The chain file ``scan_chains.txt`` of the
+final results goes with the hand-off.
+
+Spare clusters of 1.1 stand in 31 of the 40 windows of 40 x 40 um (651
+cells, 72.77 um2, 62 flops), placed before the clock tree as in 2.0, so their
+flops are ordinary leaves and chain links. The two spare flops of window x6y4
+arrive 0.4 ps after the latest other flop at TT (run ``pass14``, section 3).
+
+The die, the 491 signal pins (equal in the two LEF views) and the grid are
+those of 1.0. The power at the workload is 95.2 mW, and the
+static drop is 1.52% on VDD and 1.53% on VSS (10.7 mV), at the gain SRAM.
+
+13.3 Differences from 1.2
+-------------------------
+
+The table below lists what a top level that takes 3.0 in place of 1.2 must
+change.
+
+==============================  ==============================  ==============================
+Item                            Release 1.2                     Release 3.0
+==============================  ==============================  ==============================
+``clk`` in function mode        1.0 GHz                         1.1 GHz (909 ps)
+Result port outputs             output register                 2:1 select after two entries
+Die, pins, M7 reservation       section 2.1                     unchanged
+Chains                          1,269 or 1,270 flops            1,381 or 1,382 flops
+Spares                          31 clusters, 610 cells free     31 clusters, 651 cells
+Power at the workload           86.3 mW                         95.2 mW
+Views                           ``handoff/1.2/``                ``handoff/3.0/``
+==============================  ==============================  ==============================

@@ -62,6 +62,11 @@ Run           Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 ``pass11``    ECO and sign-off    +24.1     0         -4.3       --        0    own ECO on ``pass10``'s build; 26 passed; removal miss
 ``pass12``    ECO and sign-off    +23.7     0         +7.2       --        0    own two ECO sessions; 27 passed; rebuilt, record fail
 ``pass13``    signoff-compact     +23.7     0         +7.2       --        0    one go at ``5618353``; SIGNOFF PASS; as ``pass12``
+``cost1``     cost table          -27.0     -279.6    --         --        --   1.2 netlist at 909 ps; -50.4 ps on ``pass9``
+``trial12``   detailed routing    -6.0      --        -0.4       0         0    1.2 netlist in the 3.0 flow; 13.98%
+``fast1``     placement           +40.2     0         --         --        --   3.0 RTL; +20.9 ps before repair; 51.79%
+``fast1``     global route        +16.1     0         +15.0      0         --   13.27% of routing resources
+``pass14``    make signoff-fast   +11.3     0         +0.5       --        0    28 passed, ``rebuilt`` failed; 95.2 mW
 ============  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -146,6 +151,18 @@ The records are:
   build, its sign-off and own checks, and the views committed from it,
 * ``pass13.rst``: ``make signoff-compact`` from a clean clone with SIGNOFF
   PASS and the release run of 2.0,
+* ``cost1.rst``: the cost table of the 1.2 function at 909 ps, placed in the
+  1.0 floorplan and on run ``pass9``'s routed database, by unit and path
+  class, and the RTL changes that it decided,
+* ``trial12.rst``: the 1.2 netlist through the 3.0 flow at 909 ps, to the
+  first ECO round,
+* ``fast1.rst``: the 3.0 RTL at synthesis, placement and global route, the
+  first IR run and the checks seen to fail (outline ceiling, digest list),
+* ``pass14.rst``: the first ``make signoff-fast`` from a clean clone beside
+  the lock, its views and rows, and the release run of 3.0 on its build
+  (``reports/signoff_pass14_rpe_fast.txt``,
+  ``reports/signoff_pass14_release.txt``, ``reports/own_checks_pass14.txt``,
+  ``clock_arrival_pass14.rpt``),
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the
