@@ -67,6 +67,7 @@ Run           Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 ``fast1``     placement           +40.2     0         --         --        --   3.0 RTL; +20.9 ps before repair; 51.79%
 ``fast1``     global route        +16.1     0         +15.0      0         --   13.27% of routing resources
 ``pass14``    make signoff-fast   +11.3     0         +0.5       --        0    28 passed, ``rebuilt`` failed; 95.2 mW
+``pass14``    release run         +11.3     0         +0.5       --        0    SIGNOFF PASS at ``911b6a0``; 30 passed
 ============  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other

@@ -109,7 +109,16 @@ flops of that window take an earlier leaf.
 
 With the views and rows committed (``911b6a0``), ``signoff run
 signoff/rpe_fast.toml --release -j 12`` ran on this build in the clone beside
-the lock. Its result is in ``runs/reports/signoff_pass14_release.txt``.
+the lock and gave SIGNOFF PASS in 20 min 39 s at a peak of 12.5 GB
+(``runs/reports/signoff_pass14_release.txt``):
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        45 of 45 items passed, 187 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rpe_fast: 30 passed; not applicable: frozen, antenna, levels, faults
 
 5. Not checked
 ==============

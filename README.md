@@ -30,11 +30,46 @@ floorplan, grid, spares, chains, clock tree and wires, signed off as
 `rpe_compact`. Release 1.2 stays the design for the present slot, and both
 stay buildable.
 
+Release 3.0 is the 1.2 function at 1.1 GHz (`clk` at 909 ps at SS), for a
+chip of the radio family that runs its core clock 10% faster, in the slot and
+outline of releases 1.0 to 1.2. Six units take one readable change each: a
+third `fam` stage after the recoder in the correlator, corrector, lanes and
+power unit, and two beat entries ahead of the result port, so that
+`res_ready` loads only a read pointer and the `over_limit` clear. No cycle
+that a port can see changes, and the grid pass takes 132,153 cycles. It is a
+new layout with the 1.0 floorplan, pins, grid and clock distribution, signed
+off as `rpe_fast`. Releases 1.0 to 1.2 and 2.0 stay as they are.
+
+![Placed layout of release 3.0, run pass14](runs/layout_fast_place_pass14_small.png)
+
+![Routed layout of release 3.0 with its fillers, run pass14](runs/layout_fast_final_pass14_small.png)
+
 ![Placed layout of release 2.0, run compact3](runs/layout_compact_place_small.png)
 
 ![Routed layout of release 2.0 with its fillers, run pass12](runs/layout_compact_final_small.png)
 
 ![Routed layout of release 1.2, reused spares in red and spares left in green, run metal2](runs/layout_eco12_small.png)
+
+**Release 3.0 is built and signed off on run `pass14`'s build, with the
+design files of `38b1661`, and the clean repeat of `make signoff-fast` is
+open.** Its sources (the 1.2 copy with the patches of `fast/rtl/`), flow,
+checks, configuration (`signoff/rpe_fast.toml`) and `make signoff-fast` are
+in `fast/` and the last sections of the Makefile. Run `pass14`
+(`runs/pass14.rst`) is one uninterrupted `make signoff-fast NUM_CORES=12
+SIGNOFF_FLAGS=--record` from a clean clone of `38b1661` beside the lock: 2 h
+34 min, peak resident set 39.3 GB, SIGNOFF FAIL with 28 checks passed and
+only `rebuilt` failed, since no 3.0 view was committed yet. Its views are in
+`handoff/3.0/` and its `record` rows in `runs/signoff.csv` (`911b6a0`). The
+release run on that build (`signoff run signoff/rpe_fast.toml --release -j
+12` at `911b6a0`, beside the lock) gave **SIGNOFF PASS**, 30 passed with
+`lock` 3 of 3, `rebuilt` 3 of 3 and `record` 18 of 18, in 21 min. Eleven of
+the twelve
+own checks pass on the 3.0 database; the spare-clock check fails at TT by
+0.4 ps (section "Closed and open"). The way there: run `cost1`
+(`runs/cost1.rst`) gave the cost table of the 1.2 netlist at 909 ps, run
+`trial12` (`runs/trial12.rst`) took that netlist through the 3.0 flow, and
+run `fast1` (`runs/fast1.rst`) judged the 3.0 RTL at placement and global
+route.
 
 **Release 2.0 is signed off on run `pass13`, with the design files of
 `5618353`.** Its flow, checks, configuration (`signoff/rpe_compact.toml`)
@@ -140,43 +175,99 @@ run `pass7`, `rpe` rows unchanged since run `pass4`). Measured figures were prod
 the design files of `3511e48` (1.2) and by commits `98cd6db` (1.1) and
 `747d6ce` (1.0). Release 2.0's figures come from run `pass13`, one `make
 signoff-compact` from a clean clone of `5618353` (`rpe_compact` rows of
-`runs/signoff.csv`), which equals run `pass12`'s layout and views.
+`runs/signoff.csv`), which equals run `pass12`'s layout and views. Release
+3.0's figures come from run `pass14`, one `make signoff-fast` from a clean
+clone of `38b1661` (`rpe_fast` rows of `runs/signoff.csv`), and its release
+run. Its setup and hold are at `clk` = 909 ps, and its port-register limit
+is 45.45 ps (5% of the period).
 
-| Target | Specification | Release 2.0 (`pass13`) | Release 1.2 (`pass9`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff-compact` (28 passed) and with `--release` (30 passed, 4 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
-| Frozen 1.0 layout | no 1.0 cell moved, removed or resized | -- (a new layout) | -- | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
-| Function of 1.1 | equal to the 1.1 RTL | -- | -- | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
-| Frozen 1.1 layout | no cell added, removed, resized or moved; base layers and clock tree kept | -- (no `[frozen]` table) | 0 added, 0 removed, 0 resized, 0 moved; 21 nets routed again, the 21 touched | -- | -- |
-| Function of 1.2 | equal to the 1.2 RTL | `equiv` against the 1.2 synthesis and `rtl` pass (`pass13`) | `equiv` against the resynthesized 1.2 RTL and `rtl` against the 1.2 Verilog pass | -- | -- |
-| Nets routed again against nets touched | no untouched net changed | -- | 21 of 21; 0 untouched nets changed (`make metal-route-check`) | -- | -- |
-| Setup slack, all modes and corners | at least 0 | +23.7 ps (`func`, SS, `pass13`) | +40.6 ps (`func`, SS) | +40.6 ps (`func`, SS) | +40.4 ps |
-| Hold slack, all modes and corners | at least 0 | +7.3 ps (FF); removal +7.2 ps (`shift`, FF) (`pass13`) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
-| Worst paths through the new logic | at least 0 | -- | setup +198.2 ps, hold +20.7 ps (`make metal-paths`) | setup +98.8 ps, hold +16.2 ps (`make eco-paths`) | -- |
-| Port registers near the mean clock arrival | within 50 ps | 17.7 ps (`pass13`) | 25.4 ps | 25.4 ps | 25.3 ps |
-| Clock-pin slew at TT | at most 60 ps | 47.7 ps; spare flops 29.6 ps (`pass13`) | 57.4 ps (a spare flop, as in 1.1) | 57.4 ps (a spare flop) | 27.3 ps |
-| Clock insertion delay (own table, routed) | at most 350 ps | 292.1 ps SS, 209.2 ps FF (`pass13`) | 329.2 ps SS, 228.4 ps FF (unchanged) | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
-| Skew window, flops and SRAM pins (own table) | at most 80 ps | 42.9 ps SS, 45.5 ps FF (`pass13`) | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
-| Static IR drop | at most 2% per rail | 1.59% (11.1 mV, VSS) at 86.3 mW, at the gain SRAM (`pass13`) | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
-| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass (`pass13`) | pass | pass | pass |
-| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 (`handoff/2.0/`, LEF equal to run `compact3`'s) | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
-| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 511 M7 shapes (`pass13`) | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
-| Scan chains | 8 of equal length, shift simulated | 8 of 1,266 and 1,267 flops, one lockup latch, ring flops on chain 3; shift passes (`pass13`) | those of 1.1 and its chain file; shift passes | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
-| Spare cells | about one cluster per 40 x 40 um | 21 clusters, 441 cells, 49.3 um2, 42 spare flops placed before the tree | 10 of 620 used in 2 clusters; 610 left, 29 clusters untouched | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
-| Hold buffers | under 10% of cell area | 3.01% (`pass13`) | 2.96% | 2.96% | 2.97% |
-| SLVT share | at most 25% of cells | 8.70% (`pass13`) | 16.03% | 16.03% | 16.17% |
-| Utilization and aspect | 52%, 1.6:1 | 65.05% at synthesis, 67.32% routed; core 1.6009 (`pass13`) | 53.80% routed; 1.6000 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
-| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,152 cycles (`pass13`) | 132,152 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
-| Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 92,687 (1.2 RTL) | 92,687 (1.2 RTL) | 93,087 (1.1 RTL) | 93,624 |
-| Bench on RTL | every run passes | 16 of 16 items (`pass13`) | 16 of 16 items (release run) | 16 of 16 items (release run) | 16 of 16 |
-| Coverage | 90% of lines and branches | 99.07% of lines, 98.08% of branches (`pass13`) | 99.07% of lines, 98.08% of branches (release run) | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (`pass13`) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
-| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items (`pass13`) | 24 of 24 items (release run) | 24 of 24 items (release run) | 24 of 24 |
-| Four-state simulation | no control output unknown after reset | pass on the 1.2 RTL (`pass13`) | pass on the 1.2 RTL | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
-| Power at the workload | figure | 86.3 mW (63.7 mW in the SRAMs, an estimate; `pass13`) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
-| Die area (release 2.0) | at most 53,800 um2 | 53,015.3 um2, 290.034 x 182.790 um | -- | -- | -- |
+| Target | Specification | Release 3.0 (`pass14`) | Release 2.0 (`pass13`) | Release 1.2 (`pass9`) | Release 1.1 (`pass7`) | Release 1.0 (`pass4`) |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff-fast` on `rebuilt` alone (28 passed, no committed views yet); SIGNOFF PASS with `--release` on its build (30 passed, 4 with nothing to judge) | SIGNOFF PASS in `make signoff-compact` (28 passed) and with `--release` (30 passed, 4 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS in `make signoff` (30 passed) and with `--release` (31 passed, 3 with nothing to judge) | SIGNOFF PASS with `--release` |
+| Frozen 1.0 layout | no 1.0 cell moved, removed or resized | -- (a new layout) | -- (a new layout) | -- | 0 moved, 0 removed, 0 resized; 802 added; 602 nets routed again | -- |
+| Function of 1.1 | equal to the 1.1 RTL | -- | -- | -- | `equiv` against the resynthesized 1.1 RTL and `rtl` against the patched Verilog pass | -- |
+| Frozen 1.1 layout | no cell added, removed, resized or moved; base layers and clock tree kept | -- (no `[frozen]` table) | -- (no `[frozen]` table) | 0 added, 0 removed, 0 resized, 0 moved; 21 nets routed again, the 21 touched | -- | -- |
+| Function of 1.2 | equal to the 1.2 RTL | kept: bench bit-exact with the 1.2 model; `equiv` against the 3.0 synthesis and `rtl` against the 3.0 RTL pass | `equiv` against the 1.2 synthesis and `rtl` pass (`pass13`) | `equiv` against the resynthesized 1.2 RTL and `rtl` against the 1.2 Verilog pass | -- | -- |
+| Nets routed again against nets touched | no untouched net changed | -- | -- | 21 of 21; 0 untouched nets changed (`make metal-route-check`) | -- | -- |
+| Setup slack, all modes and corners | at least 0 | +11.3 ps (`func`, SS, at 909 ps) | +23.7 ps (`func`, SS, `pass13`) | +40.6 ps (`func`, SS) | +40.6 ps (`func`, SS) | +40.4 ps |
+| Hold slack, all modes and corners | at least 0 | +0.5 ps (FF); removal +12.8 ps (`shift`, FF) | +7.3 ps (FF); removal +7.2 ps (`shift`, FF) (`pass13`) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +4.4 ps (FF); removal +3.6 ps (`shift`, FF) | +5.3 ps; removal +3.5 ps |
+| Worst paths through the new logic | at least 0 | -- | -- | setup +198.2 ps, hold +20.7 ps (`make metal-paths`) | setup +98.8 ps, hold +16.2 ps (`make eco-paths`) | -- |
+| Port registers near the mean clock arrival | within 50 ps | 17.0 ps SS, 19.4 ps FF (limit 45.45 ps) | 17.7 ps (`pass13`) | 25.4 ps | 25.4 ps | 25.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 37.3 ps; spare flops 28.0 ps | 47.7 ps; spare flops 29.6 ps (`pass13`) | 57.4 ps (a spare flop, as in 1.1) | 57.4 ps (a spare flop) | 27.3 ps |
+| Clock insertion delay (own table, routed) | at most 350 ps | 313.9 ps SS, 225.6 ps FF | 292.1 ps SS, 209.2 ps FF (`pass13`) | 329.2 ps SS, 228.4 ps FF (unchanged) | 329.2 ps SS, 228.4 ps FF | 316.9 ps SS, 220.4 ps FF |
+| Skew window, flops and SRAM pins (own table) | at most 80 ps | 50.4 ps SS, 51.9 ps FF | 42.9 ps SS, 45.5 ps FF (`pass13`) | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
+| Static IR drop | at most 2% per rail | 1.53% (10.7 mV, VSS) at 95.2 mW, at the gain SRAM | 1.59% (11.1 mV, VSS) at 86.3 mW, at the gain SRAM (`pass13`) | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
+| Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass | pass (`pass13`) | pass | pass | pass |
+| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 in the release run (`handoff/3.0/`, from `pass14`) | 3 of 3 (`handoff/2.0/`, LEF equal to run `compact3`'s) | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
+| M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 379 M7 shapes | 0 overlaps, 511 M7 shapes (`pass13`) | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
+| Scan chains | 8 of equal length, shift simulated | 8 of 1,381 and 1,382 flops, one lockup latch, ring flops on chain 3; shift passes | 8 of 1,266 and 1,267 flops, one lockup latch, ring flops on chain 3; shift passes (`pass13`) | those of 1.1 and its chain file; shift passes | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
+| Spare cells | about one cluster per 40 x 40 um | 31 clusters, 651 cells, 72.8 um2, 62 spare flops placed before the tree; two flops 0.4 ps after the other flops at TT (own check fails) | 21 clusters, 441 cells, 49.3 um2, 42 spare flops placed before the tree | 10 of 620 used in 2 clusters; 610 left, 29 clusters untouched | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
+| Hold buffers | under 10% of cell area | 3.14% | 3.01% (`pass13`) | 2.96% | 2.96% | 2.97% |
+| SLVT share | at most 25% of cells | 9.25% | 8.70% (`pass13`) | 16.03% | 16.03% | 16.17% |
+| Utilization and aspect | 52%, 1.6:1 | 51.79% at synthesis (at most 55%), 53.50% routed; 1.6000 | 65.05% at synthesis, 67.32% routed; core 1.6009 (`pass13`) | 53.80% routed; 1.6000 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
+| Grid pass, `slot_start` to last record | at most 262,144 / `LANES` + 2,000 cycles | 132,153 cycles (1,081 over) | 132,152 cycles (`pass13`) | 132,152 cycles | 132,152 cycles (1,080 over) | 132,152 cycles |
+| Cells at synthesis, planned about 93,600 at two lanes (sign-off limit 150,000) | 2, 4 or 8 lanes | 87,982 (3.0 RTL) | 92,687 (1.2 RTL) | 92,687 (1.2 RTL) | 93,087 (1.1 RTL) | 93,624 |
+| Bench on RTL | every run passes | 16 of 16 items | 16 of 16 items (`pass13`) | 16 of 16 items (release run) | 16 of 16 items (release run) | 16 of 16 |
+| Coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 99.07% of lines, 98.08% of branches (`pass13`) | 99.07% of lines, 98.08% of branches (release run) | 99.07% of lines, 98.08% of branches (release run) | 99.1%, 97.8% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (`pass13`) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 (release run) | 30 of 30, 19 of 20 |
+| Gate simulation, synthesized and final netlist | every run passes | 24 of 24 items | 24 of 24 items (`pass13`) | 24 of 24 items (release run) | 24 of 24 items (release run) | 24 of 24 |
+| Four-state simulation | no control output unknown after reset | pass on the 3.0 RTL; self-test catches both damaged copies | pass on the 1.2 RTL (`pass13`) | pass on the 1.2 RTL | pass on the 1.1 RTL; self-test catches both damaged copies | pass |
+| Power at the workload | figure | 95.2 mW (an estimate for the SRAMs) | 86.3 mW (63.7 mW in the SRAMs, an estimate; `pass13`) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
+| Die area (release 2.0) | at most 53,800 um2 | 66,840.4 um2, the 1.0 outline (goal 66,840 to 66,841) | 53,015.3 um2, 290.034 x 182.790 um | -- | -- | -- |
 
 ## Closed and open
+
+Closed in release 3.0:
+
+* the lock copied again with `signoff/rpe_fast.limits.toml`, and the
+  testbench, cases, bench patches and 1.2 design file unchanged (`lock` 3 of
+  3 in run `pass14`); no pending row for `rpe`, `rpe_eco`, `rpe_metal` or
+  `rpe_compact`, and none for `rpe_fast`;
+* the digest list of released inputs grown to the 2.0 build with its
+  generator (`tests/release/inputs.py`, 302 files), seen to fail on a
+  changed 2.0 script, on a pending row for a released configuration and on a
+  moved section marker (`runs/fast1.rst`, section 4);
+* the cost table before any RTL change (run `cost1`): the 1.2 netlist at 909
+  ps placed in the 1.0 floorplan (27 endpoints failing, worst -27.0 ps) and
+  run `pass9`'s routed database at 909 ps (53 failing, worst -50.4 ps), by
+  unit and path class with count, worst slack and depth;
+* the 3.0 sources as the 1.2 copy with one patch a unit, each with its class,
+  slack and run (`fast/rtl/`): the third `fam` stage after the recoder
+  (finding S5) in the correlator's products and squares, the corrector's
+  product, the lanes' products and the power unit's squares, the duplicated
+  steering selects, and the result buffer behind `res_ready` (finding S1);
+  no port-visible cycle changes (finding S2), and the grid pass takes 132,153
+  cycles of 133,072; the specification's section 7.6 and review rows S1 to
+  S5 (`doc/design_review.rst`, section 7);
+* the bench 16 of 16, coverage 99.08% and 98.09%, mutants 30 of 30 and 19 of
+  20, gate simulation 24 of 24 and the four-state simulation on the 3.0 RTL
+  and netlists (run `pass14`); unit tests of the result buffer against the
+  1.2 evaluator and of the three-stage `fam`, `cmul` and correlator, each
+  catching its damaged copies (`make fast-unit`), and a comparison of phase
+  lengths and SRAM sharing between 1.2 and 3.0 (`fast/tests/phases/`);
+* placed setup at SS with ideal clocks +40.2 ps (+20.9 ps before the
+  placement repair, run `fast1`), against +30 ps;
+* the release's outline and floorplan check (finding S3): die and core equal
+  to 1.0's, utilization 51.79% at synthesis with its reason, a stop above
+  55%, seen to fail on a netlist padded to 13,100 um2, regions 9 to 46% full;
+* the 1.0 macro columns, pins (491 signal pins equal to 1.2's in the LEF),
+  grid and clock distribution; spares placed before the tree and stitched;
+  eight chains of 1,381 and 1,382 flops with the lockup latch, and the shift
+  simulation through every chain; insertion 313.9 and 225.6 ps, window 50.4
+  and 51.9 ps, port registers within 19.4 ps, clock-pin slew 37.3 ps at TT;
+  the first IR run (1.53% on run `trial12`'s routed database) under 1.8%, so
+  the straps were kept, and 1.53% at 95.2 mW at sign-off; hold buffers 3.14%
+  and SLVT 9.25%; the closing ECO stage of 2.0, shift mode first;
+* `signoff/rpe_fast.toml`, `make signoff-fast` with its record rows (run
+  `pass14`), views in `handoff/3.0/`, and the release run with SIGNOFF PASS
+  on that build; the integration notes' section 13;
+  `make ci-3` in place of `make ci-2` (finding S4);
+* open: the clean repeat of `make signoff-fast` at the commit that holds the
+  views, which must give SIGNOFF PASS with `rebuilt`; the spare-clock own
+  check, which fails at TT because the two spare flops of window x6y4 arrive
+  255.5 ps, 0.4 ps after the latest other flop (the check passes at SS and
+  FF, and their slew is 15.2 ps); hold at FF has 0.5 ps of margin; the CI
+  time of `make ci-3` is not known yet (the landing's CI run measures it).
 
 Closed in release 2.0:
 
@@ -204,7 +295,8 @@ Closed in release 2.0:
   repeats; the test command (`make ci-2`) passed on clean clones of
   `1261f35` in 1,647 s and of `793b254` in 1,919 s on this machine, and CI
   passed the landing of `446ce2a` in 1,484 s;
-* open: the CI run of this landing is not known yet. The sign-off's ECO
+* the CI run of the landing of `fbdc7d4` passed in 1,390 s;
+* open: the sign-off's ECO
   sessions read port budgets from a register chosen with the clock gates'
   Liberty conditions, which the sign-off drops (3.6 ps of removal slack on
   run `pass11`'s database, `runs/pass11.rst`, section 3); the shift-mode
@@ -303,6 +395,24 @@ command, which the project needs and does not supply), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator,
 Icarus Verilog 13 and Python 3. The test command, which `.ci/run` calls, is:
 
+    make ci-3
+
+It makes the 3.0 source copy once and then runs three branches side by
+side. One synthesizes and places release 3.0 in the 1.0 outline with its
+spares, chains and placement repair (`make -C fast place`), checks the
+outline, floorplan, region and scan targets (`make fast-check`) and runs
+`signoff run signoff/rpe_fast.toml --early` on the placed database; the
+second runs the 3.0 unit tests with their self-tests (`make fast-unit`) and
+`signoff run signoff/rpe_fast.toml --only
+lock,design,bench,coverage,mutants` (`make fast-verify`); the third
+regenerates and compares the cases and runs the model's self-test, the 1.0
+unit tests, the lane-count and lane clock-gate tests and the four-state
+simulation with its self-test. Last, `make release-inputs` compares every
+input of the 1.x and 2.0 builds with the committed digest list. The 1.1, 1.2
+and 2.0 bench sets, whose inputs that list holds, ran at their sign-off and
+are left out. The previous test command, `make ci-2`, which runs them with
+the 2.0 flow, is described next.
+
     make ci-2
 
 It makes the 1.2 source copy once and then runs three branches side by
@@ -393,3 +503,21 @@ the 1.x builds, and `make release-inputs` holds those inputs to
 resident set of 35.3 GB, so it must not run beside `make signoff`. Other targets are `make compact-place`, `make compact-bare`,
 `make compact-check`, `make compact-early`, `make compact-unit-area` and
 `make compact-picture`.
+
+`make signoff-fast` builds release 3.0 from a clean checkout: it makes the
+3.0 source copy (`make fast-source`: the 1.2 copy and the patches of
+`fast/rtl/`), synthesizes it at 909 ps, runs the 3.0 flow
+(`fast/config.mk`: the fixed 1.0 outline, the 1.0 floorplan, pins, grid and
+tree scripts, the 2.0 spares, setup repair after placement) through the 2.0
+closing ECO stage (`make fast-layout`), builds the views into
+`build/handoff30/` (`make fast-handoff`; `make fast-handoff-update` renews
+`handoff/3.0/`) and runs `signoff run signoff/rpe_fast.toml` beside the own
+checks of `fast/own_checks.sh` (`make fast-own-checks`). Run `pass14` took 2
+h 34 min at twelve threads with a peak resident set of 39.3 GB, so it must
+not run beside `make signoff` or `make signoff-compact`. Other targets are
+`make fast-bench`, `make fast-verify`, `make fast-unit`, `make fast-place`,
+`make fast-check`, `make fast-early`, `make fast-clock-table` and `make
+fast-picture`; `make -C fast VARIANT=NAME RTL_DIR=DIR place` places another
+source copy (run `cost1` placed the 1.2 copy so), and
+`fast/scripts/cost_paths.tcl` with `fast/scripts/cost_table.py` gives the
+cost table of a database.
