@@ -249,7 +249,9 @@ Closed in release 3.0:
   placement repair, run `fast1`), against +30 ps;
 * the release's outline and floorplan check (finding S3): die and core equal
   to 1.0's, utilization 51.79% at synthesis with its reason, a stop above
-  55%, seen to fail on a netlist padded to 13,100 um2, regions 9 to 46% full;
+  55%, seen to fail on a netlist padded to 13,100 um2, regions 11.8 to
+  47.0% full on the 3.0 placement (`make ci-3` on a clean clone of
+  `6f52b4f`);
 * the 1.0 macro columns, pins (491 signal pins equal to 1.2's in the LEF),
   grid and clock distribution; spares placed before the tree and stitched;
   eight chains of 1,381 and 1,382 flops with the lockup latch, and the shift
@@ -266,8 +268,10 @@ Closed in release 3.0:
   views, which must give SIGNOFF PASS with `rebuilt`; the spare-clock own
   check, which fails at TT because the two spare flops of window x6y4 arrive
   255.5 ps, 0.4 ps after the latest other flop (the check passes at SS and
-  FF, and their slew is 15.2 ps); hold at FF has 0.5 ps of margin; the CI
-  time of `make ci-3` is not known yet (the landing's CI run measures it).
+  FF, and their slew is 15.2 ps); hold at FF has 0.5 ps of margin. `make
+  ci-3`, through `.ci/run` on a clean clone of `6f52b4f` with an empty HOME,
+  passed in 1,537 s (25.6 minutes) on this machine with an ECO run beside
+  it; the CI run of the landing is not known yet.
 
 Closed in release 2.0:
 
