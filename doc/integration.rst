@@ -553,8 +553,9 @@ final results goes with the hand-off.
 
 Spare clusters of 1.1 stand in 31 of the 40 windows of 40 x 40 um (651
 cells, 72.77 um2, 62 flops), placed before the clock tree as in 2.0, so their
-flops are ordinary leaves and chain links. The two spare flops of window x6y4
-arrive 0.4 ps after the latest other flop at TT (run ``pass14``, section 3).
+flops are ordinary leaves and chain links. The closing ECO stage moves each
+spare flop to a leaf near the mean arrival, so that every spare flop's
+arrival lies inside the other flops' range at SS, TT and FF (run ``fast2``).
 
 The die, the 491 signal pins (equal in the two LEF views) and the grid are
 those of 1.0. The power at the workload is 95.2 mW, and the

@@ -61,7 +61,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The closing ECO of release 2.0 on a copy of the routed results: shift-mode
-# hold with the fast corner alone, then function mode with the new wires
+# hold with the fast corner alone, then function mode with the new wires, in
+# the release's own copy that first moves the spare flops' clock leaves
 COMPACT_DIR  := $(PROJECT_ROOT)/compact
 ECO_VARIANT  := $(VARIANT)_eco
 ECO_HOME     := $(PROJECT_ROOT)/build/flow/$(ECO_VARIANT)
@@ -77,7 +78,7 @@ eco: $(RESULTS)/5_route.odb
 	cp -a $(RESULTS)/. $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/6_*
 	$(ORFS_ECO) run CORNERS=fast RUN_SCRIPT=$(COMPACT_DIR)/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
-	$(ORFS_ECO) run RUN_SCRIPT=$(COMPACT_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(FAST_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-gds
 
 clean:

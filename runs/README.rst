@@ -68,6 +68,7 @@ Run           Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 ``fast1``     global route        +16.1     0         +15.0      0         --   13.27% of routing resources
 ``pass14``    make signoff-fast   +11.3     0         +0.5       --        0    28 passed, ``rebuilt`` failed; 95.2 mW
 ``pass14``    release run         +11.3     0         +0.5       --        0    SIGNOFF PASS at ``911b6a0``; 30 passed
+``fast2``     ECO and sign-off    +11.1     0         +1.4       --        0    spare leaves; 29 passed, ``rebuilt`` failed
 ============  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -164,6 +165,10 @@ The records are:
   (``reports/signoff_pass14_rpe_fast.txt``,
   ``reports/signoff_pass14_release.txt``, ``reports/own_checks_pass14.txt``,
   ``clock_arrival_pass14.rpt``),
+* ``fast2.rst``: the ECO stage of run ``pass14`` again with the spare flops
+  moved to leaves near the mean arrival, every own check passing, and its
+  views committed (``reports/signoff_fast2_rpe_fast.txt``,
+  ``reports/own_checks_fast2.txt``),
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

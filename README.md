@@ -51,8 +51,8 @@ off as `rpe_fast`. Releases 1.0 to 1.2 and 2.0 stay as they are.
 ![Routed layout of release 1.2, reused spares in red and spares left in green, run metal2](runs/layout_eco12_small.png)
 
 **Release 3.0 is built and signed off on run `pass14`'s build, with the
-design files of `38b1661`, and the clean repeat of `make signoff-fast` is
-open.** Its sources (the 1.2 copy with the patches of `fast/rtl/`), flow,
+design files of `38b1661`; the clean `make signoff-fast` of the final flow
+and views is open.** Its sources (the 1.2 copy with the patches of `fast/rtl/`), flow,
 checks, configuration (`signoff/rpe_fast.toml`) and `make signoff-fast` are
 in `fast/` and the last sections of the Makefile. Run `pass14`
 (`runs/pass14.rst`) is one uninterrupted `make signoff-fast NUM_CORES=12
@@ -64,8 +64,14 @@ release run on that build (`signoff run signoff/rpe_fast.toml --release -j
 12` at `911b6a0`, beside the lock) gave **SIGNOFF PASS**, 30 passed with
 `lock` 3 of 3, `rebuilt` 3 of 3 and `record` 18 of 18, in 21 min. Eleven of
 the twelve
-own checks pass on the 3.0 database; the spare-clock check fails at TT by
-0.4 ps (section "Closed and open"). The way there: run `cost1`
+own checks pass on run `pass14`'s database; the spare-clock check fails at
+TT by 0.4 ps. Run `fast2` (`runs/fast2.rst`) then repeated its ECO stage
+with the spare flops moved to clock leaves near the mean arrival
+(`fast/scripts/spare_leaf.tcl`): all twelve own checks pass, and the
+sign-off passes 29 checks and fails only `rebuilt` against run `pass14`'s
+views. Its views replace those in `handoff/3.0/` and its scripts join the
+3.0 flow in the commit that records it, so the release-run result above
+holds for `911b6a0` and not for the present views. The way there: run `cost1`
 (`runs/cost1.rst`) gave the cost table of the 1.2 netlist at 909 ps, run
 `trial12` (`runs/trial12.rst`) took that netlist through the 3.0 flow, and
 run `fast1` (`runs/fast1.rst`) judged the 3.0 RTL at placement and global
@@ -198,10 +204,10 @@ is 45.45 ps (5% of the period).
 | Skew window, flops and SRAM pins (own table) | at most 80 ps | 50.4 ps SS, 51.9 ps FF | 42.9 ps SS, 45.5 ps FF (`pass13`) | 63.5 ps SS, 48.3 ps FF (unchanged) | 63.5 ps SS, 48.3 ps FF | 51.3 ps SS, 40.4 ps FF |
 | Static IR drop | at most 2% per rail | 1.53% (10.7 mV, VSS) at 95.2 mW, at the gain SRAM | 1.59% (11.1 mV, VSS) at 86.3 mW, at the gain SRAM (`pass13`) | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW | 1.40% (9.8 mV) at 86.3 mW |
 | Routing rules, DRC beyond the stock rules, LVS | no marker, every pin on its net | pass | pass (`pass13`) | pass | pass | pass |
-| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 in the release run (`handoff/3.0/`, from `pass14`) | 3 of 3 (`handoff/2.0/`, LEF equal to run `compact3`'s) | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
+| Hand-off views equal the committed ones | `rebuilt` | 3 of 3 in the release run of `pass14`; `handoff/3.0/` now holds run `fast2`'s views | 3 of 3 (`handoff/2.0/`, LEF equal to run `compact3`'s) | 3 of 3 (`handoff/1.2/`, LEF equal to 1.1) | 3 of 3 (`handoff/1.1/`) | 3 of 3 (`handoff/`) |
 | M7 tracks reserved for the top level | no block wire on them | 0 overlaps, 379 M7 shapes | 0 overlaps, 511 M7 shapes (`pass13`) | 0 overlaps, 456 M7 shapes | 0 overlaps, 417 M7 shapes | 0 overlaps, 393 M7 shapes |
 | Scan chains | 8 of equal length, shift simulated | 8 of 1,381 and 1,382 flops, one lockup latch, ring flops on chain 3; shift passes | 8 of 1,266 and 1,267 flops, one lockup latch, ring flops on chain 3; shift passes (`pass13`) | those of 1.1 and its chain file; shift passes | 7 of 1,269 and 1 of 1,270, one lockup latch; shift passes | 8 of 1,259 |
-| Spare cells | about one cluster per 40 x 40 um | 31 clusters, 651 cells, 72.8 um2, 62 spare flops placed before the tree; two flops 0.4 ps after the other flops at TT (own check fails) | 21 clusters, 441 cells, 49.3 um2, 42 spare flops placed before the tree | 10 of 620 used in 2 clusters; 610 left, 29 clusters untouched | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
+| Spare cells | about one cluster per 40 x 40 um | 31 clusters, 651 cells, 72.8 um2, 62 spare flops placed before the tree; two flops 0.4 ps after the other flops at TT on `pass14`, inside their range on `fast2` | 21 clusters, 441 cells, 49.3 um2, 42 spare flops placed before the tree | 10 of 620 used in 2 clusters; 610 left, 29 clusters untouched | 31 clusters, 651 cells, 72.8 um2, 62 spare flops on the chains | -- |
 | Hold buffers | under 10% of cell area | 3.14% | 3.01% (`pass13`) | 2.96% | 2.96% | 2.97% |
 | SLVT share | at most 25% of cells | 9.25% | 8.70% (`pass13`) | 16.03% | 16.03% | 16.17% |
 | Utilization and aspect | 52%, 1.6:1 | 51.79% at synthesis (at most 55%), 53.50% routed; 1.6000 | 65.05% at synthesis, 67.32% routed; core 1.6009 (`pass13`) | 53.80% routed; 1.6000 | 53.80% routed; 1.6000 | 53.66% routed; 1.6000 |
@@ -264,11 +270,13 @@ Closed in release 3.0:
   `pass14`), views in `handoff/3.0/`, and the release run with SIGNOFF PASS
   on that build; the integration notes' section 13;
   `make ci-3` in place of `make ci-2` (finding S4);
-* open: the clean repeat of `make signoff-fast` at the commit that holds the
-  views, which must give SIGNOFF PASS with `rebuilt`; the spare-clock own
-  check, which fails at TT because the two spare flops of window x6y4 arrive
-  255.5 ps, 0.4 ps after the latest other flop (the check passes at SS and
-  FF, and their slew is 15.2 ps); hold at FF has 0.5 ps of margin. `make
+* the spare-clock own check at TT, which failed on run `pass14` (two spare
+  flops 0.4 ps after the latest other flop), passes with the spare-leaf step
+  of the ECO stage (run `fast2`);
+* open: the clean `make signoff-fast` of the present flow and views (those
+  of run `fast2`), which is expected to repeat run `fast2` and must give
+  SIGNOFF PASS with `rebuilt`, and its release run; hold at FF has 1.4 ps of
+  margin (run `fast2`). `make
   ci-3`, through `.ci/run` on a clean clone of `6f52b4f` with an empty HOME,
   passed in 1,537 s (25.6 minutes) on this machine with an ECO run beside
   it; the CI run of the landing is not known yet.
