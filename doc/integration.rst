@@ -501,7 +501,10 @@ grid and designed clock distribution, and it has its own views in
 ``handoff/3.0/`` (LEF abstract and SS and FF Liberty models). ``make
 signoff-fast`` builds the GDS, netlist, SPEF and SDC views into
 ``build/handoff30/``. The figures below come from run ``pass14``
-(``runs/pass14.rst``).
+(``runs/pass14.rst``). The views in ``handoff/3.0/`` are those of run
+``fast2``, which repeated the closing ECO stage with the spare flops moved to
+leaves near the mean arrival; its figures lie within 4 ps of these
+(``runs/fast2.rst``).
 
 13.1 Clock and ports
 --------------------
