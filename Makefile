@@ -724,3 +724,41 @@ signoff-fast: fast-layout
 	$(MAKE) fast-handoff || status=1; \
 	$(MAKE) -k -j2 --output-sync=target fast-full-signoff fast-own-checks || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Releases 1.3, 2.1 and 3.1: the capture mend on the released layouts
+# ---------------------------------------------------------------------------
+
+# One RTL patch and one bench patch serve all three. Releases 1.3 and 2.1
+# take them on the 1.2 copy, release 3.1 on the 3.0 copy.
+MEND_PATCHES := eco/rpe_capture_rtl.patch eco/rpe_capture_bench.patch
+MEND12_SRC   := build/eco13/src
+MEND30_SRC   := build/fast31/src
+MEND13_CONFIG := signoff/rpe_1_3.toml
+MEND31_CONFIG := signoff/rpe_3_1.toml
+
+.PHONY: mend-source mend-bench mend-verify
+
+# Each copy is rewritten only where its content changes
+mend-source:
+	rm -rf build/mend/new12 build/mend/new30
+	mkdir -p build/mend/new12 build/mend/new30 $(MEND12_SRC) $(MEND30_SRC)
+	cp -a rtl tb build/mend/new12/
+	for patch in $(METAL_PATCHES) $(MEND_PATCHES); do patch -s -p1 -d build/mend/new12 < $$patch || exit 1; done
+	cp -a rtl tb build/mend/new30/
+	for patch in $(METAL_PATCHES) $(FAST_PATCHES) $(MEND_PATCHES); do \
+	  patch -s -p1 -d build/mend/new30 < $$patch || exit 1; \
+	done
+	rsync -rc --delete build/mend/new12/ $(MEND12_SRC)/
+	rsync -rc --delete build/mend/new30/ $(MEND30_SRC)/
+	rm -rf build/mend/new12 build/mend/new30
+
+mend-bench: mend-source
+	signoff run $(MEND13_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/mend13_bench
+	signoff run $(MEND31_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/mend31_bench
+
+mend-verify: mend-source
+	signoff run $(MEND13_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/mend13_verify
+	signoff run $(MEND31_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/mend31_verify
