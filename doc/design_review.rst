@@ -623,11 +623,17 @@ the change that each led to and the test or run that covers it.
        and catches five damaged copies; the ``res_ready`` class in the
        placed table of run ``fast1`` (+51.4 ps, against +3.2 ps for 1.2)
    * - S2
-     - The locked bench checks every cycle that a port can see, so a latency
-       sent to the pending list would leave 3.0 unsigned.
+     - The locked bench checks every port latency and protocol rule cycle by
+       cycle, so a latency sent to the pending list would leave 3.0 unsigned.
      - high
-     - No port-visible cycle changes. New stages sit only on paths that no
-       port sees, and port paths are closed by placement and sizing.
+     - In a slot that runs its correct phase, the third corrector stage
+       starts the grid pass one cycle later, so every result beat, and every
+       port cycle that follows the end of the correct or correlate phase,
+       comes one cycle later, within the bound of the grid pass. A skipped
+       slot keeps the 1.2 cycles. The DPD read latency, the grant
+       fall, ``over_limit`` after an ignored ``slot_start`` or a
+       ``FORCE_OVER`` write, and edge 272 are those of 1.2. Port paths are
+       closed by placement and sizing.
      - ``bench`` and ``gatesim`` of ``rpe_fast``; the port classes of runs
        ``cost1`` and ``fast1``, none under +40 ps after the placement repair
    * - S3

@@ -92,10 +92,10 @@ The block was timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
 every output loaded with 5 fF, which stands for about 25 um of top-level wire
 and one buffer input. A top-level wire that is longer must be buffered near the
 pin. Every input and output of the west, north and east edges is registered
-next to its pin, except ``res_ready``, whose only load is the enable of the
-result output register (interface specification, section 2.2). The resets are
-asserted asynchronously, so in function mode they carry only a 1 ns bound to
-the first synchronizer flop and no hold check.
+next to its pin, except ``res_ready`` and, in release 3.0, the result outputs
+(interface specification, section 2.2). The resets are asserted asynchronously,
+so in function mode they carry only a 1 ns bound to the first synchronizer flop
+and no hold check.
 
 2.3 DPD engine across the north channel
 ---------------------------------------
@@ -148,10 +148,10 @@ Reset             Domain        Minimum length
 ================  ============  ============================================
 
 From the third rising edge of ``clk`` after ``rst_n`` falls, every core output
-but ``res_data`` is zero. After the release the block initializes its SRAMs,
-and ``slot_start``, the weight port and the DPD grant are served from edge 272
-on (interface specification, section 3). A core reset alone leaves the ring
-running, and a ring reset alone leaves the core running.
+but ``res_data`` and ``scan_out`` is zero. After the release the block
+initializes its SRAMs, and ``slot_start``, the weight port and the DPD grant
+are served from edge 272 on (interface specification, section 3). A core reset
+alone leaves the ring running, and a ring reset alone leaves the core running.
 
 5. Supplies and power
 =====================
@@ -200,14 +200,17 @@ synchronizers, and the flow stitches them after global placement
 Item               Value
 =================  ==============================================================
 Chains             8, from ``scan_in[i]`` through a port buffer to ``scan_out[i]``
-Length             1,259 flops each, 10,072 in all
+Length             1,259 flops each, 10,072 in all, in release 1.0. Section 10
+                   gives those of 1.1 and 1.2, section 12.2 those of 2.0 and
+                   section 13.2 those of 3.0
 Order              by location, along a strip of the core from west to east
 ``ring_clk`` part  the ``ring_clk`` flops open one chain (chain 3 in run ``pass4``)
 Lockup latch       one, after the ``ring_clk`` flops, clocked by ``ring_clk`` and
                    open while it is low, so every chain ends on a ``clk`` flop
 Shift              both clocks in phase at 100 MHz
-Polarity           each chain returns its input inverted, because the kit's scan
-                   flops have only an inverted output and the length is odd
+Polarity           a chain of odd length returns its input inverted, one of even
+                   length as it went in, because the kit's scan flops have only
+                   an inverted output
 =================  ==============================================================
 
 ``scan_mode`` makes the reset synchronizers pass the reset pins through, so the
@@ -513,22 +516,28 @@ Everything that the 1.2 block times at ``clk`` is timed at 909 ps in
 function mode, with the 1.2 uncertainty (30 ps setup, 8 ps hold), derates
 and exceptions. The two bounds of one core period, on the clock crossings
 and on the reset release, are 909 ps. ``ring_clk`` and the shift mode stay at
-100 MHz. The port budgets are those of section 2.2 in ps, unchanged, and
-every cycle that a port can see is that of 1.2: DPD read data and
-``dpd_rvalid`` three cycles after the read is sampled, ``dpd_gnt`` low within
-two cycles of ``dpd_req`` low, ``over_limit`` high two cycles after an
-ignored ``slot_start`` and low in the cycle after the last transfer of a
-clean pass, and ``slot_start``, ``wt_ready`` and ``dpd_gnt`` accepted from
-edge 272 after a core reset.
+100 MHz. The port budgets are those of section 2.2 in ps, unchanged.
 
-``res_ready`` no longer loads the result output register. Two beat entries
-stand ahead of the port, and ``res_valid``, ``res_last`` and ``res_data``
-come from a 2:1 select after them, whose select is a register. ``res_ready``
-loads only the 2-bit read pointer and the ``over_limit`` clear. Output setup
-at the result port is +49.5 ps at SS against the 450 ps budget. With
-``res_ready`` held high every beat appears in the 1.2 cycle. Under
-back-pressure the block holds one beat more, which the protocol does not
-show.
+In a slot that runs its correct phase, the grid pass starts one cycle later
+than in 1.2, so every result beat comes one cycle later, with the changes of
+``over_limit`` that records and the end of a pass cause. Every other port cycle
+that follows the end of the correct or correlate phase moves in the same way,
+such as the rise of a waiting ``dpd_gnt`` (specification, section 7.6). A slot
+whose phases are skipped keeps the 1.2 cycles. The following port cycles are
+those of 1.2 in every slot: DPD read data and ``dpd_rvalid`` three cycles after
+the read is sampled, ``dpd_gnt`` low within two cycles of ``dpd_req`` low,
+``over_limit`` high two cycles after an ignored ``slot_start`` or a
+``FORCE_OVER`` write, and ``slot_start``, ``wt_ready`` and ``dpd_gnt`` accepted
+from edge 272 after a core reset.
+
+The result outputs are not registered next to their pins. Two beat entries
+stand ahead of the port in place of the 1.2 output register. ``res_valid`` is
+a compare of the write and read pointers of the entries, and ``res_data`` and
+``res_last`` are selected from the entries by a bit of the read pointer
+combined with ``res_valid``. ``res_ready`` loads only the 2-bit read pointer
+and the ``over_limit`` clear. The output budget is unchanged, and output setup
+at the result port is +49.5 ps at SS against it. Under back-pressure the block
+holds one beat more, which the protocol does not show.
 
 The table below gives the clock arrival at the ``clk`` registers
 (``runs/clock_arrival_pass14.rpt``).
@@ -574,7 +583,9 @@ change.
 Item                            Release 1.2                     Release 3.0
 ==============================  ==============================  ==============================
 ``clk`` in function mode        1.0 GHz                         1.1 GHz (909 ps)
-Result port outputs             output register                 2:1 select after two entries
+Result beats                    1.2 cycles                      one cycle later when the slot
+                                                                runs its correct phase
+Result port outputs             output register                 pointer compare and select
 Die, pins, M7 reservation       section 2.1                     unchanged
 Chains                          1,269 or 1,270 flops            1,381 or 1,382 flops
 Spares                          31 clusters, 610 cells free     31 clusters, 651 cells

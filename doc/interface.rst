@@ -13,7 +13,8 @@ Radiated-Power Estimator Interface
 The block has one core clock domain (``clk``) and one ring domain
 (``ring_clk``). All core ports are sampled and driven at the rising edge of
 ``clk``, and every input and output of the west, north and east edges is
-registered next to its pin. A transfer on a valid/ready pair takes place at a
+registered next to its pin, except ``res_ready`` and, in release 3.0, the
+result outputs (section 2.2). A transfer on a valid/ready pair takes place at a
 rising edge at which both are high. The source keeps valid high and its data
 stable until the transfer. Cycle numbers count rising edges of the port's
 clock. "Cycle n" is the clock period that ends with edge n, so a signal driven
@@ -22,10 +23,12 @@ said to follow a request by k cycles is driven in cycle n + k when the request
 is sampled at edge n.
 
 Resets are asserted asynchronously at the pins and act synchronously inside.
-From the third rising edge of ``clk`` after ``rst_n`` falls until it rises, every
-core output but ``res_data`` is zero. ``res_data`` is not reset and is defined
-only while ``res_valid`` is high. From the third rising edge of ``ring_clk`` after
-``ring_rst_n`` falls until it rises, ``ring_out_valid`` is low.
+From the third rising edge of ``clk`` after ``rst_n`` falls until it rises,
+every core output but ``res_data`` and ``scan_out`` is zero. ``res_data`` is
+not reset and is defined only while ``res_valid`` is high. ``scan_out`` is the
+end of a scan chain and is defined only in shift mode. From the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` falls until it rises,
+``ring_out_valid`` is low.
 
 Edge 0 of the core is the first rising edge of ``clk`` at which ``rst_n`` is
 high after a reset. Edge 0 of the ring is the first rising edge of ``ring_clk``
@@ -99,21 +102,31 @@ south   ``ring_*``                          ``ring_clk``  4 ns
 ======  ==================================  ============  =========================
 
 Each input is driven by a ``BUFx4_ASAP7_75t_L`` buffer, and each output drives
-5 fF. ``res_ready`` is the one input that is not registered first. Its only
-load is the enable of the result output register, which sits next to the pins,
-because a registered valid output cannot otherwise follow a ready that may fall
-in any cycle. These stand for the repeater at the neighbouring block and for its input
+5 fF. These stand for the repeater at the neighbouring block and for its input
 pin and wire stub.
+
+``res_ready`` is the one input that is not registered first. Its only load is
+the enable of the result output register, which sits next to the pins, because
+a registered valid output cannot otherwise follow a ready that may fall in any
+cycle. In release 3.0 two beat entries stand in place of that register.
+``res_valid`` is a compare of the write and read pointers of the entries, and
+``res_data`` and ``res_last`` are selected from the entries by a bit of the
+read pointer combined with ``res_valid``. ``res_ready`` loads only the read
+pointer and the clear of ``over_limit``. The output budget is that of the
+table above.
 
 3. Slot strobe and initialization
 =================================
 
 A ``slot_start`` sampled high at edge 272 or later, while no sequence runs, is
-accepted and starts a slot. One sampled high earlier than edge 272 is ignored and
-not counted. One sampled high while a sequence runs is ignored, counted in
+accepted and starts a slot. One sampled high earlier than edge 272 is ignored
+and not counted. One sampled high while a sequence runs is ignored, counted in
 ``IGNORED`` and raises ``over_limit`` (section 6). The sequence of a slot runs
-from its acceptance until both the grid pass has delivered its last beat and the
-capture, correlate and track phases have ended or been skipped.
+from its acceptance until both the grid pass has delivered its last beat and
+the capture, correlate and track phases have ended or been skipped. A grid pass
+starts when the correct phase ends, or at once when the slot's phases are
+skipped. A ``slot_start`` sampled at the edge that transfers the last beat of a
+pass finds that pass ended.
 
 The weight port is ready and the DPD grant can be given from edge 272 on.
 
@@ -163,12 +176,19 @@ written to the bank and direction that the half-1 address gives.
 5.2 Flow control
 ----------------
 
-Words are applied in the order of their acceptance. A word is held in the port,
-and the words after it wait, while its target is busy:
+Words are applied in the order of their acceptance. A weight word or a half 1
+accepted at edge n, whose target is free, is written to its SRAM at edge n + 3,
+and the words behind it follow at one a cycle. A word is held in the port, and
+the words after it wait, while its target is busy:
 
 * weight words and the commit, while the corrector runs, while the DPD engine
   holds the grant, and during initialization;
-* steering halves, while a grid pass runs, and during initialization.
+* steering halves, while a grid pass runs (section 3), and during
+  initialization.
+
+A steering word written during the correct phase is therefore used by the grid
+pass that follows. A weight word that is still in the port when ``dpd_gnt``
+rises is written after the grant falls, over any DPD write to that word.
 
 ``wt_ready`` is low while the port's buffer is full, during reset and before
 edge 272. It is a registered output, and the port's buffer has room for every
@@ -179,12 +199,14 @@ word that it accepts.
 
 A weight load opens at the acceptance of a weight word (0x0000 to 0x01FF) and
 closes at the acceptance of a commit. A DPD write to a weight word also opens
-the load and sets ``STATUS.dpd_weights``, which the next commit clears. While a
-load is open at ``slot_start``, the slot's capture, correlate, track and correct
-phases are skipped, the slot is counted in ``SKIPPED``, and the grid pass
-evaluates the previous excitations. A weight word accepted at the same edge as
-``slot_start`` counts as open. A weight word accepted later waits in the port
-until the correct phase has ended.
+the load and sets ``STATUS.dpd_weights``, which the next commit clears. A DPD
+weight write sampled at the edge that accepts a commit leaves the load open.
+While a load is open at ``slot_start``, the slot's capture, correlate, track
+and correct phases are skipped, the slot is counted in ``SKIPPED``, and the
+grid pass evaluates the previous excitations. A weight word accepted at the
+same edge as ``slot_start`` counts as open, and a commit accepted at that edge
+closes the load first. A weight word accepted later waits in the port until the
+correct phase has ended.
 
 A word held in the port at a core reset is lost, and the load is closed.
 
@@ -218,11 +240,12 @@ lost.
 
 ``over_limit`` is low after a core reset. It is high in the cycle in which the
 first beat of a record with flag bit 0 set is first presented, and in every
-later cycle until it falls. It can rise up to two cycles before that beat is
-presented, when the record enters the queue. It can fall only at the end of a grid pass, and it is
-then low from the cycle after the last beat of that pass is transferred if, and
-only if, no record of the pass had flag bit 0 set, no ``slot_start`` was
-ignored and ``FORCE_OVER`` was zero in every cycle between that pass's start
+later cycle until it falls. It can rise earlier, from the cycle after the
+record enters the queue, which is two cycles before the beat is presented while
+the port is ready. It can fall only at the end of a grid pass, and it is then
+low from the cycle after the last beat of that pass is transferred if, and only
+if, no record of the pass had flag bit 0 set, no ``slot_start`` was ignored and
+``FORCE_OVER`` was zero in every cycle between that pass's start (section 3)
 and its last beat. A ``slot_start`` that is ignored because a sequence runs
 sets ``over_limit`` from the second cycle after it is sampled. ``FORCE_OVER``
 raises the flag in the same way (section 9.3).
@@ -240,10 +263,11 @@ its first beat.
 The DPD engine raises ``dpd_req`` to borrow the capture and weight SRAMs.
 ``dpd_gnt`` rises while ``dpd_req`` is high, from edge 272 on, once no capture,
 correlate or correct phase of the running sequence is still to come or in
-progress. It is never taken back while ``dpd_req`` is high, except by a core
-reset. It falls within two cycles after ``dpd_req`` is sampled low. The engine
-issues requests only while it sees ``dpd_gnt`` high, and must not issue them in
-the cycle in which it lowers ``dpd_req``.
+progress. When nothing holds it, ``dpd_gnt`` rises two cycles after ``dpd_req``
+is first sampled high. It is never taken back while ``dpd_req`` is high, except
+by a core reset. It falls within two cycles after ``dpd_req`` is sampled low.
+The engine issues requests only while it sees ``dpd_gnt`` high, and must not
+issue them in the cycle in which it lowers ``dpd_req``.
 
 When ``slot_start`` is accepted at edge n, the slot skips its capture,
 correlate, track and correct phases, and is counted in ``SKIPPED``, if
@@ -271,8 +295,8 @@ sampled at edge n returns ``dpd_rdata`` with ``dpd_rvalid`` high in cycle
 n + 3, that is, sampled by the engine at edge n + 3. Reads return in request
 order, and a read after a write to the same word returns the new data.
 
-At a core reset ``dpd_gnt`` falls, and reads in flight are cancelled without a
-``dpd_rvalid``.
+At a core reset, ``dpd_gnt`` and ``dpd_rvalid`` are low from the second ``clk``
+edge after ``rst_n`` falls, so no read returns after that edge.
 
 8. Register ring
 ================
@@ -284,9 +308,11 @@ The ring carries packets of four 16-bit words on consecutive ring cycles with
 ``ring_in_valid`` high: header, address, data high and data low. A packet is
 framed by counting four words from a word that follows a cycle with
 ``ring_in_valid`` low, or from the word after the fourth word of the packet
-before it. A packet that is cut short by a cycle with ``ring_in_valid`` low is
-dropped. After a ring reset the node takes a word as a header only after it has
-seen a cycle with ``ring_in_valid`` low.
+before it. A packet that is cut short by a cycle with ``ring_in_valid`` low
+leaves unchanged and is neither answered nor done. After a ring reset the node
+takes a word as a header only after it has seen a cycle with ``ring_in_valid``
+low. It samples words from ring edge 0 on, so a header can come at ring edge 1
+after a cycle with ``ring_in_valid`` low at edge 0.
 
 The table below gives the header.
 
@@ -304,7 +330,8 @@ cycles after it was sampled, so the node never reorders or merges packets. A
 packet of another kind or for another node leaves unchanged. A request for this
 node leaves as its response: kind 2, status set, node address and tag unchanged,
 address unchanged, and the data of a read (the data of a write is returned
-unchanged).
+unchanged). A response with status 1, 2 or 3 carries the request's data words
+unchanged.
 
 8.2 Crossing into the core
 --------------------------
@@ -324,12 +351,16 @@ core is in reset is answered with status 2 and is not done. If the core has not
 answered before the response must leave, the status is 3, and the access may
 still be done.
 
+``clk`` may stop while ``rst_n`` is high. A core access in the crossing is then
+answered with status 3, and later core accesses with status 1. Once ``clk``
+runs again, accesses are answered normally.
+
 Requests at addresses 0xFF00 and above are answered by the node itself, without
 the crossing, with status 0. Address 0xFF00 is the node status, with bit 0 set
 when the core has been reset since the bit was last cleared (a write with bit 0
 set clears it) and bit 1 high while the core is in reset. A ring reset clears
-bit 0, which is set again at once if the core is still in reset. Other addresses read
-zero.
+bit 0, which is set again at once if the core is still in reset. A write cannot
+clear bit 0 while the core is in reset. Other addresses read zero.
 
 8.3 Resets
 ----------
@@ -349,7 +380,8 @@ before the reset.
 
 Registers are 32 bits wide and are reached over the ring. The table below lists
 them. Counters saturate at 0xFFFF and are cleared by a write of any value.
-Reads of unlisted addresses return zero, and writes to them are ignored.
+Reads of unlisted addresses return zero, and writes to them are ignored. Bits
+outside the listed fields read zero, and writes to them are ignored.
 
 =======  ====================  ======  ============  ==================================================
 Address  Name                  Access  Reset         Fields
@@ -396,8 +428,8 @@ and one taken later returns the new count. The core access of a ring read
 follows the fourth word of its request by several ring cycles and is not seen
 at the ports, so a read near the end of a pass returns either count, never a
 count of part of a pass. The counts of passes that follow one another are not
-added, and a pass accepted at edge n + 1 does not disturb the copy of the
-pass that ended.
+added, and a pass accepted at edge n or n + 1 leaves the copy of the pass
+that ended undisturbed.
 
 The count covers every record of the pass however long the result port stalls,
 since the copy waits for the last beat. A slot whose capture to correct phases
@@ -418,20 +450,19 @@ reset alone changes neither register.
 --------------------
 
 ``FORCE_OVER`` (``CONTROL`` bit 9) exists from release 1.2. Releases 1.0 and
-1.1 read bit 9 as zero and ignore it in writes. Bits [31:10] of ``CONTROL``
-are reserved, read zero, and writes to them are ignored. Bring-up and the
-radio's periodic self-test set the bit to show that the EIRP limiter acts on
+1.1 read bit 9 as zero and ignore it in writes. Bring-up and the radio's
+periodic self-test set the bit to show that the EIRP limiter acts on
 ``over_limit`` without the radio radiating over the limit. The bit can only
 raise the flag and cannot hide a flag raised by the averages.
 
 Every write to ``CONTROL`` loads the bit from bit 9 of its data at the edge of
-its core access, together with the step size and the window, and a read
-returns it in bit 9. When the core access of a write that sets the bit is
-taken at edge n, ``over_limit`` is high from cycle n + 2 and stays high for as
-long as the bit is one. A grid pass during which the bit was one in any cycle
-between the pass's start and its last beat does not lower ``over_limit`` at
-its end. After a write that clears the bit, ``over_limit`` falls at the end of
-the first pass that meets the conditions of section 6.2.
+its core access, together with the step size and the window, and a read returns
+it in bit 9. When the core access of a write that sets the bit is taken at edge
+n, ``over_limit`` is high from cycle n + 2 and stays high for as long as the
+bit is one. A grid pass during which the bit was one in any cycle between the
+pass's start (section 3) and its last beat does not lower ``over_limit`` at its
+end. After a write that clears the bit, ``over_limit`` falls at the end of the
+first pass that meets the conditions of section 6.2.
 
 The records, their flag bits and ``OVER_COUNT`` do not depend on the bit.
 ``STATUS`` bit 0 follows ``over_limit``, and ``OVER_SEEN`` is set through
@@ -453,6 +484,7 @@ weight write against the corrector             the word waits in the port until 
 weight load open at ``slot_start``             capture to correct skipped; previous excitations are used
 weight write at the ``slot_start`` edge        counts as open; the phases are skipped
 DPD write to a weight word                     opens a weight load; correct is skipped until a commit
+weight word in the port against a DPD write    written after the grant falls, over any DPD write to that word
 steering write against a grid pass             the half waits in the port until the pass ends
 two tracker updates of one element             path 0 first; the second reads the gain the first wrote
 result back-pressure                           the pass waits at a direction boundary; nothing is lost

@@ -75,12 +75,14 @@ correlate    each path reads back its 1,024 sample pairs                     abo
 track        one gain update per completed path                              about 20
 ===========  ==============================================================  ==================
 
-The first sequence is correct and then the grid pass. The corrector computes the
-excitations from the beam weights and the gains as they stand at ``slot_start``,
-and the grid pass then evaluates those excitations. The second sequence is
-capture, correlate and track. It updates the gains that the next slot's correct
-phase uses, so a gain change takes effect one slot after its capture. The track
-phase never starts before the correct phase has ended.
+The first sequence is correct and then the grid pass. The corrector computes
+the excitations from the beam weights and the gains as they stand at
+``slot_start``, and the grid pass then evaluates those excitations. A grid pass
+starts when the correct phase ends, or at once when the phases are skipped
+(section 2.3). The second sequence is capture, correlate and track. It updates
+the gains that the next slot's correct phase uses, so a gain change takes
+effect one slot after its capture. The track phase never starts before the
+correct phase has ended.
 
 The grid pass therefore ends about 1,080 cycles more than 262,144 / ``LANES``
 after ``slot_start``, and the sequence ends when both sequences have ended.
@@ -291,8 +293,9 @@ complex accumulators. The steering read is one cycle from the SRAM clock, throug
 an 8-way element select at each bank and an 8-way bank select, into a 16-bit
 register in each lane. Each bank thus sends 16 wires, not 128, toward the lanes. The excitation row of element e, all 16 layers from both excitation SRAMs,
 is read once for each direction and element, and held in a 512-bit register from
-which each lane selects its layers. The result port sends at most one beat
-every two cycles, which is far more than one record for each direction needs.
+which each lane selects its layers. While ``res_ready`` stays high, the result
+port sends at most one beat every two cycles, which is far more than one record
+for each direction needs.
 
 At the end of each direction the accumulators are copied to shadow registers.
 The power unit forms the 16 squared magnitudes, one layer per cycle, and sums
@@ -453,21 +456,24 @@ Level              Cells                                  Placement and loads
 root               one BUFx16f (SLVT)                     at the mid-south clock pin
 spine              one BUFx16f in each outer channel      fed by its neighbour towards the centre,
                                                           wires over the columns
-channel driver     one BUFx16f in each channel            fed by its channel's spine buffer, drives
-                                                          the branches of that channel
+channel driver     one BUFx16f for each group of at most  fed by its channel's spine buffer, or by
+                   six branches of a channel              the root in the centre, drives the
+                                                          branches of its group
 branch             island driver (BUFx12f) or clock gate  an island holds at most 500 free flops of
                                                           one channel; each gate has a copy in every
-                                                          channel with 24 or more of its flops
+                                                          channel with 16 or more of its flops
 leaf tree          built by the tree builder              below each branch, leaves at their flops
 =================  =====================================  ==========================================
 
 An island driver and a clock gate stand at the same depth, so gated and free
-flops reach their leaves through matching paths. Each branch then gets a chain
-of BUFx2 stages in front of it until the mean arrival of its flops lies within
-5 ps of the latest branch, and each leaf more than 30 ps earlier than the 97th
-percentile of the leaves gets stages too. The stage counts come from the
-measured arrivals, not from a search, and each loop stops within six tenths
-of a stage.
+flops reach their leaves through matching paths. The flops of a gate in a
+channel with fewer than 16 of them join its nearest copy, and the branches of
+each channel are cut across it into groups of at most six. Each branch then
+gets a chain of BUFx2 stages in front of it until the mean arrival of its flops
+lies within 5 ps of the latest branch, and each leaf more than 30 ps earlier
+than the 97th percentile of the leaves gets stages too. The stage counts come
+from the measured arrivals, not from a search, and each loop stops within six
+tenths of a stage.
 
 The table below gives the delay budget of each level at SS and FF, from run
 pass2's tree stage on placement estimates with M5 clock wires. The estimates
@@ -485,14 +491,14 @@ leaf tree                          70 to 120         40 to 65
 flops                              328 to 367        188 to 222
 =================================  ================  ================
 
-Every SRAM clock pin has its own BUFx4 at its pin edge, fed from the driver of
-the channel that holds the buffer, with stages in front of it until the pin leads the flop mean by
-25 ps at SS (about 15 ps at FF). The kit's SRAM models give no internal clock
-delay. The lead trades hold margin at the SRAM inputs against the window. On
-run pass2's tree, before repair, the 2,482 SRAM input pins at FF would miss a
-15 ps hold margin by 15.5 ns in total at no lead and by 5.2 ns at 15 ps (409
-pins), so this lead cuts the hold repair there to a third and costs 25 ps of
-the window at SS.
+Every SRAM clock pin has its own BUFx4 at its pin edge, fed from the nearest
+driver of the channel that holds the buffer, with stages in front of it until
+the pin leads the flop mean by 25 ps at SS (about 15 ps at FF). The kit's SRAM
+models give no internal clock delay. The lead trades hold margin at the SRAM
+inputs against the window. On run pass2's tree, before repair, the 2,482 SRAM
+input pins at FF would miss a 15 ps hold margin by 15.5 ns in total at no lead
+and by 5.2 ns at 15 ps (409 pins), so this lead cuts the hold repair there to a
+third and costs 25 ps of the window at SS.
 
 ``ring_clk`` has its own tree from its port. A chain at its root brings its
 flop mean to within 15 ps of the ``clk`` flop mean at FF, where hold binds
@@ -729,18 +735,29 @@ tracker products                2       as in 1.2
 ==============================  ======  =============================================
 
 The lanes revisit each accumulator every 16 / ``LANES`` cycles, so their
-extra stage costs no throughput. The grid pass takes 132,153 cycles, one more
-than in 1.2.
+extra stage costs no throughput.
 
-``res_ready`` no longer loads the result port's 68 output flops. Two beat
-entries stand ahead of the port, which shows the entry at a 2-bit read
-pointer. ``res_ready`` loads only that pointer, which advances at each edge
-with ``res_valid`` and ``res_ready`` high, and the clear of ``over_limit``,
-so the flag still falls at the edge that transfers the last beat of a clean
-pass. The beat stage writes an entry from registered state alone. With
-``res_ready`` held high every beat appears in the same cycle as in 1.2, and
-under back-pressure the entries take two beats where the output register
-took one. No cycle that a port can see changes.
+In a slot that runs its correct phase, the third corrector stage starts the
+grid pass one cycle later, so every result beat comes one cycle later than in
+1.2. The first record is presented at ``slot_start`` + 1,591 against + 1,590,
+and the last beat at + 132,153 against + 132,152. The changes of
+``over_limit`` that records and the end of a pass cause move with the beats,
+and so does every other port cycle that follows the end of the correct or
+correlate phase, such as the rise of a ``dpd_gnt`` that waits for those
+phases. A slot whose phases are skipped keeps the 1.2 cycles. The DPD read
+latency, the fall of ``dpd_gnt``, the rise of ``over_limit`` after an ignored
+``slot_start`` or a ``FORCE_OVER`` write, and edge 272 are those of 1.2.
+
+Two beat entries stand ahead of the result port in place of the 68 output
+flops that ``res_ready`` enables in 1.2. ``res_valid`` is a compare of the
+write and read pointers of the entries, and ``res_data`` and ``res_last`` are
+selected from the entries by a bit of the 2-bit read pointer combined with
+``res_valid``. ``res_ready`` loads only that pointer, which
+advances at each edge with ``res_valid`` and ``res_ready`` high, and the
+clear of ``over_limit``, so the flag falls at the edge that transfers the last
+beat of a clean pass. The beat stage writes an entry from registered state
+alone. Under back-pressure the entries hold two beats where the 1.2 output
+register holds one.
 
 The slot fixes the outline, so utilization is a result of the netlist, not
 a target. It is the standard-cell area of the synthesized netlist plus the

@@ -30,15 +30,17 @@ floorplan, grid, spares, chains, clock tree and wires, signed off as
 `rpe_compact`. Release 1.2 stays the design for the present slot, and both
 stay buildable.
 
-Release 3.0 is the 1.2 function at 1.1 GHz (`clk` at 909 ps at SS), for a
-chip of the radio family that runs its core clock 10% faster, in the slot and
+Release 3.0 is the 1.2 function at 1.1 GHz (`clk` at 909 ps at SS), for a chip
+of the radio family that runs its core clock 10% faster, in the slot and
 outline of releases 1.0 to 1.2. Six units take one readable change each: a
 third `fam` stage after the recoder in the correlator, corrector, lanes and
-power unit, and two beat entries ahead of the result port, so that
-`res_ready` loads only a read pointer and the `over_limit` clear. No cycle
-that a port can see changes, and the grid pass takes 132,153 cycles. It is a
-new layout with the 1.0 floorplan, pins, grid and clock distribution, signed
-off as `rpe_fast`. Releases 1.0 to 1.2 and 2.0 stay as they are.
+power unit, and two beat entries ahead of the result port, so that `res_ready`
+loads only a read pointer and the `over_limit` clear. In a slot that runs its
+correct phase, the third corrector stage starts the grid pass one cycle later,
+so every result beat comes one cycle later than in 1.2 and the grid pass takes
+132,153 cycles (the specification, section 7.6). It is a new layout with the
+1.0 floorplan, pins, grid and clock distribution, signed off as `rpe_fast`.
+Releases 1.0 to 1.2 and 2.0 stay as they are.
 
 ![Placed layout of release 3.0, run pass14](runs/layout_fast_place_pass14_small.png)
 
@@ -242,7 +244,8 @@ Closed in release 3.0:
   (finding S5) in the correlator's products and squares, the corrector's
   product, the lanes' products and the power unit's squares, the duplicated
   steering selects, and the result buffer behind `res_ready` (finding S1);
-  no port-visible cycle changes (finding S2), and the grid pass takes 132,153
+  the port latencies of 1.2 with the result beats one cycle later in a slot
+  that runs its correct phase (finding S2), and the grid pass takes 132,153
   cycles of 133,072; the specification's section 7.6 and review rows S1 to
   S5 (`doc/design_review.rst`, section 7);
 * the bench 16 of 16, coverage 99.08% and 98.09%, mutants 30 of 30 and 19 of
