@@ -762,3 +762,89 @@ mend-verify: mend-source
 	  --out build/signoff/mend13_verify
 	signoff run $(MEND31_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out build/signoff/mend31_verify
+
+# ---------------------------------------------------------------------------
+# Capture mend layouts, views and sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: mend-synth13 mend-synth31 mend13-layout mend21-layout mend31-layout mend13-handoff mend21-handoff \
+        mend31-handoff mend13-full-signoff mend21-full-signoff mend31-full-signoff mend13-own-checks \
+        mend21-own-checks mend31-own-checks signoff-1-3 signoff-2-1 signoff-3-1
+
+MEND13_FINAL := build/flow/eco13/results/asap7/rpe/eco13
+MEND21_FINAL := build/flow/compact21/results/asap7/rpe/compact21
+MEND31_FINAL := build/flow/fast31/results/asap7/rpe/fast31
+MEND21_CONFIG := signoff/rpe_2_1.toml
+
+# Synthesis of the mended RTL, the netlist that each gate patch must equal
+mend-synth13: mend-source
+	$(MAKE) -C flow synth VARIANT=synth13 RTL_DIR=$(MEND12_SRC)/rtl NUM_CORES=$(NUM_CORES)
+
+mend-synth31: mend-source
+	$(MAKE) -C fast synth VARIANT=synth31 RTL_DIR=$(MEND30_SRC)/rtl NUM_CORES=$(NUM_CORES)
+
+# Gate patches on the released layouts, which must be built first
+MEND_LAYOUT = $(MAKE) -C eco -f mend.mk layout NUM_CORES=$(NUM_CORES)
+
+mend13-layout: mend-source
+	$(MEND_LAYOUT) RELEASE=eco12 DESIGN=flow/config.mk VARIANT=eco13 TABLE=mend_1_3.tcl MEND_SRC=$(MEND12_SRC)
+
+mend21-layout: mend-source
+	$(MEND_LAYOUT) RELEASE=compact_eco DESIGN=compact/config.mk VARIANT=compact21 TABLE=mend_2_1.tcl \
+	  MEND_SRC=$(MEND12_SRC)
+
+mend31-layout: mend-source
+	$(MEND_LAYOUT) RELEASE=fast_eco DESIGN=fast/config.mk VARIANT=fast31 TABLE=mend_3_1.tcl MEND_SRC=$(MEND30_SRC)
+
+# Views, by the rules of the release that each mend starts from
+mend13-handoff:
+	$(MAKE) handoff FINAL=$(MEND13_FINAL) HANDOFF=build/handoff13 SHIFT_SDC=eco/constraints/rpe_shift.sdc
+
+mend21-handoff:
+	$(MAKE) compact-handoff COMPACT_FINAL=$(MEND21_FINAL) COMPACT_HANDOFF=build/handoff21
+
+mend31-handoff:
+	$(MAKE) fast-handoff FAST_FINAL=$(MEND31_FINAL) FAST_HANDOFF=build/handoff31
+
+mend13-full-signoff: mend-source
+	signoff run $(MEND13_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eco13
+
+mend21-full-signoff: mend-source
+	signoff run $(MEND21_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/compact21
+
+mend31-full-signoff: mend-source
+	signoff run $(MEND31_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fast31
+
+mend13-own-checks: mend-source
+	RTL_DIR=$(CURDIR)/$(MEND12_SRC)/rtl bash tests/own/run.sh $(MEND13_FINAL) build/own13
+
+mend21-own-checks: mend-source
+	RTL_DIR=$(CURDIR)/$(MEND12_SRC)/rtl bash compact/own_checks.sh $(MEND21_FINAL) build/own21
+
+mend31-own-checks: mend-source
+	RTL_DIR=$(CURDIR)/$(MEND30_SRC)/rtl bash fast/own_checks.sh $(MEND31_FINAL) build/own31
+
+# Each mended release from a clean checkout: the released layout, the mend,
+# its views and sign-off, with every own check on its database
+signoff-1-3: eco
+	status=0; \
+	$(MAKE) eco-synth eco-layout || status=1; \
+	$(MAKE) metal-synth metal-layout || status=1; \
+	$(MAKE) mend-synth13 mend13-layout || status=1; \
+	$(MAKE) mend13-handoff || status=1; \
+	$(MAKE) -k -j2 --output-sync=target mend13-full-signoff mend13-own-checks || status=1; \
+	exit $$status
+
+signoff-2-1: compact-layout
+	status=0; \
+	$(MAKE) mend-synth13 mend21-layout || status=1; \
+	$(MAKE) mend21-handoff || status=1; \
+	$(MAKE) -k -j2 --output-sync=target mend21-full-signoff mend21-own-checks || status=1; \
+	exit $$status
+
+signoff-3-1: fast-layout
+	status=0; \
+	$(MAKE) mend-synth31 mend31-layout || status=1; \
+	$(MAKE) mend31-handoff || status=1; \
+	$(MAKE) -k -j2 --output-sync=target mend31-full-signoff mend31-own-checks || status=1; \
+	exit $$status

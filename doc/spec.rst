@@ -548,8 +548,8 @@ at a reset is given in the interface specification.
 --------
 
 Scan flops replace every flop except those of the reset synchronizers and the
-ring crossing synchronizers. Eight chains of equal length are stitched by
-location after global placement, each running from ``scan_in[i]`` through a
+ring crossing synchronizers. Eight chains, whose lengths differ by at most
+one flop, are stitched by location after global placement, each running from ``scan_in[i]`` through a
 port buffer, along a strip of the core from west to east, back to
 ``scan_out[i]``. The ``ring_clk`` flops open the chain whose strip holds their
 centre, and pass to its ``clk`` flops once, through a lockup latch clocked by

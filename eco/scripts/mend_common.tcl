@@ -1,0 +1,410 @@
+# ---------------------------------------------------------------------------
+# mend_common.tcl    Procedures of the capture mend on spare cells
+# ---------------------------------------------------------------------------
+
+proc mend_tag {} {
+  return $::env(MEND_TAG)
+}
+
+proc mend_error {id message} {
+  utl::error FLW $id "mend [mend_tag]: $message"
+}
+
+# ---------------------------------------------------------------------------
+# Every cell of the start, fill included
+# ---------------------------------------------------------------------------
+
+proc mend_start_file {} {
+  return $::env(RESULTS_DIR)/[mend_tag]_start_cells.txt
+}
+
+proc mend_write_start {} {
+  set f [open [mend_start_file] w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $f [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  close $f
+}
+
+# Stops the session if any cell was added, removed, resized or moved
+proc mend_check_start {} {
+  set block [ord::get_db_block]
+  set start [dict create]
+  set f [open [mend_start_file]]
+  while {[gets $f line] >= 0} {
+    dict set start [lindex $line 0] [lrange $line 1 end]
+  }
+  close $f
+  set changed 0
+  dict for {name record} $start {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::warn FLW 1401 "mend [mend_tag]: cell $name was removed"
+      incr changed
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne $record} {
+      utl::warn FLW 1402 "mend [mend_tag]: cell $name changed from $record to $now"
+      incr changed
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $start]}]
+  if {$changed > 0 || $added != 0} {
+    mend_error 1403 "$changed cells changed, [expr {max($added, 0)}] added"
+  }
+  utl::info FLW 1404 "mend [mend_tag]: every cell keeps its master and place, none added"
+}
+
+# ---------------------------------------------------------------------------
+# Netlist queries
+# ---------------------------------------------------------------------------
+
+proc mend_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    mend_error 1405 "no cell $name"
+  }
+  return $inst
+}
+
+proc mend_pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    mend_error 1406 "no pin [$inst getName]/$pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    mend_error 1407 "[$inst getName]/$pin is open"
+  }
+  return $net
+}
+
+proc mend_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  mend_error 1408 "cell [$inst getName] has no output"
+}
+
+proc mend_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Input pins of logic cells on a net and on the buffers below it
+proc mend_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[mend_is_buffer $inst]} {
+      set below [[mend_output $inst] getNet]
+      if {$below ne "NULL"} {
+        lappend leaves {*}[mend_leaves $below]
+      }
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+# Register names reached from a cell's output through at most depth levels
+# of logic and any number of buffers
+proc mend_endpoints {inst depth} {
+  set found {}
+  set net [[mend_output $inst] getNet]
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [mend_leaves $net] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isSequential]} {
+      lappend found [lindex [split [string map {\\ {}} [$load getName]] {$}] 0]
+    } elseif {$depth > 0} {
+      lappend found {*}[mend_endpoints $load [expr {$depth - 1}]]
+    } else {
+      lappend found "logic [$load getName]"
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Register cells by their RTL name, without the escapes of the database
+proc mend_register {name} {
+  if {![info exists ::mend_registers]} {
+    set ::mend_registers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isSequential]} continue
+      set base [lindex [split [string map {\\ {}} [$inst getName]] {$}] 0]
+      dict set ::mend_registers $base $inst
+    }
+  }
+  if {![dict exists $::mend_registers $name]} {
+    mend_error 1409 "no register $name"
+  }
+  return [dict get $::mend_registers $name]
+}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+proc mend_spare_tie {inst_name} {
+  regsub {_[a-z]+_[0-9]+$} $inst_name {_low} tie
+  return $tie
+}
+
+# A spare is free while every signal input is on its cluster's tie net and
+# its output drives nothing
+proc mend_spare_free {inst} {
+  set tie [mend_spare_tie [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne $tie)} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Free spares of one kind, nearest to a point first
+proc mend_spares {kind x y} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^spare_x\[0-9\]+y\[0-9\]+_${kind}_\[0-9\]+\$" [$inst getName]]} continue
+    if {[info exists ::mend_taken([$inst getName])] || ![mend_spare_free $inst]} continue
+    lassign [$inst getLocation] sx sy
+    lappend found [list [expr {abs($sx - $x) + abs($sy - $y)}] [$inst getName]]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -index 1 $found]] {lindex $entry 1}]
+}
+
+# Takes the nearest free spare that can serve a function: a two-input NOR
+# may be an AOI22 with its inputs paired
+proc mend_take {function x y} {
+  switch $function {
+    nor  { set kinds {nor aoi} }
+    nand { set kinds {nand} }
+    inv  { set kinds {inv} }
+    default { mend_error 1410 "no spare kind for $function" }
+  }
+  set best ""
+  set best_distance inf
+  foreach kind $kinds {
+    set names [mend_spares $kind $x $y]
+    if {![llength $names]} continue
+    set name [lindex $names 0]
+    lassign [[mend_inst $name] getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    mend_error 1411 "no free spare for $function"
+  }
+  set ::mend_taken($best) 1
+  return $best
+}
+
+# ---------------------------------------------------------------------------
+# Connection edits
+# ---------------------------------------------------------------------------
+
+# An edit is {cell pin net expected function}: the pin moves to the net, and
+# must stand on the expected net first ("tie" for its cluster's tie net).
+# The function names what the cell gives, on its output pin's edit.
+proc mend_gate {function inputs output x y text} {
+  set cell [mend_take $function $x $y]
+  set master [[[mend_inst $cell] getMaster] getName]
+  set edits {}
+  if {[string match AOI22* $master]} {
+    lassign $inputs a b
+    lappend edits [list $cell A1 $a tie {}] [list $cell A2 $a tie {}] \
+                  [list $cell B1 $b tie {}] [list $cell B2 $b tie {}]
+  } elseif {[llength $inputs] == 1} {
+    lappend edits [list $cell A [lindex $inputs 0] tie {}]
+  } else {
+    lassign $inputs a b
+    lappend edits [list $cell A $a tie {}] [list $cell B $b tie {}]
+  }
+  lappend edits [list $cell Y $output {} $text]
+  return $edits
+}
+
+proc mend_move {iterm net} {
+  set inst [$iterm getInst]
+  return [list [$inst getName] [[$iterm getMTerm] getName] $net [[$iterm getNet] getName] {}]
+}
+
+proc mend_apply {edits} {
+  set block [ord::get_db_block]
+  foreach edit $edits {
+    lassign $edit cell pin net_name expected
+    set inst  [mend_inst $cell]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      mend_error 1412 "no pin $cell/$pin"
+    }
+    set old [$iterm getNet]
+    set old_name [expr {$old eq "NULL" ? "" : [$old getName]}]
+    if {$expected eq "tie"} {
+      set expected [mend_spare_tie $cell]
+    }
+    if {$old_name ne $expected} {
+      mend_error 1413 "$cell/$pin is on '$old_name', not on '$expected'"
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      if {![string match "[mend_tag]_*" $net_name]} {
+        mend_error 1414 "no net $net_name"
+      }
+      set net [odb::dbNet_create $block $net_name]
+    }
+    # Spare tie nets are kept from repair, which also bars these edits
+    set keep [$inst isDoNotTouch]
+    set keep_old [expr {$old ne "NULL" && [$old isDoNotTouch]}]
+    $inst setDoNotTouch 0
+    if {$keep_old} {
+      $old setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $keep
+    if {$keep_old} {
+      $old setDoNotTouch 1
+    }
+  }
+}
+
+proc mend_write_map {edits file} {
+  set f [open $file w]
+  puts $f [format "%-24s %-22s %-5s %-30s %s" cell master pin net function]
+  foreach edit $edits {
+    lassign $edit cell pin net_name expected function
+    puts $f [format "%-24s %-22s %-5s %-30s %s" $cell [[[mend_inst $cell] getMaster] getName] $pin $net_name $function]
+  }
+  close $f
+}
+
+# ---------------------------------------------------------------------------
+# The patch of one capture path
+# ---------------------------------------------------------------------------
+
+# A signal of the table is {cell pin inverted}: the net on that pin carries
+# the signal, or its inverse when inverted is 1
+proc mend_signal {entry} {
+  lassign $entry cell pin inverted
+  return [list [mend_pin_net [mend_inst $cell] $pin] $inverted]
+}
+
+# The signal as a positive net, through a spare inverter where the table
+# gives its inverse
+proc mend_positive {entry name x y edits_var} {
+  upvar $edits_var edits
+  lassign [mend_signal $entry] net inverted
+  if {!$inverted} {
+    return [$net getName]
+  }
+  set out "[mend_tag]_${name}"
+  lappend edits {*}[mend_gate inv [list [$net getName]] $out $x $y $name]
+  return $out
+}
+
+# Whether every register that a cell reaches is a word register of the path
+proc mend_word_load {inst path} {
+  set ends [mend_endpoints $inst 2]
+  if {![llength $ends]} {
+    return 0
+  }
+  foreach end $ends {
+    if {![regexp {^u_capture\.g_path\[([01])\]\.(word_fb|word_ref|word_address)\[} $end -> end_path] ||
+        $end_path != $path} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Word-register loads of an enable root move to a new net. A load below a
+# buffer that also feeds other logic comes up to the root net first, so
+# that every buffer left below the new net feeds word registers alone.
+# Returns the edits, the root net and the word registers reached.
+proc mend_split {root_name path new_net} {
+  set root [mend_inst $root_name]
+  set net  [[mend_output $root] getNet]
+  set edits {}
+  set reached {}
+  set others 0
+  foreach iterm [mend_leaves $net] {
+    set load [$iterm getInst]
+    if {[mend_word_load $load $path]} {
+      lappend reached {*}[mend_endpoints $load 2]
+    } else {
+      incr others
+      if {[$iterm getNet] ne $net} {
+        lappend edits [mend_move $iterm [$net getName]]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[mend_is_buffer $inst] || [mend_word_load $inst $path]} {
+      lappend edits [mend_move $iterm $new_net]
+    }
+  }
+  set reached [lsort -unique $reached]
+  utl::info FLW 1415 "mend [mend_tag]: $root_name of path $path reaches [llength $reached] word registers,\
+    $others other loads kept on [$net getName]"
+  return [list $edits [$net getName] $reached]
+}
+
+# Edits of one path from its table entry
+proc mend_path_edits {path table} {
+  set prefix "u_capture.g_path\[$path\]"
+  set enable   [mend_inst [dict get $table enable]]
+  lassign [$enable getLocation] x y
+  set edits {}
+
+  # Inputs
+  set take    [mend_positive [dict get $table take]    p${path}_take    $x $y edits]
+  set expired [mend_positive [dict get $table expired] p${path}_expired $x $y edits]
+  set reset   [mend_positive [dict get $table reset]   p${path}_reset   $x $y edits]
+  set count0_n [[mend_pin_net [mend_register "$prefix.count\[0\]"] QN] getName]
+  set count9_n [[mend_pin_net [mend_register "$prefix.count\[9\]"] QN] getName]
+
+  # Word write at a pair or at the end of a run
+  set t [mend_tag]_p${path}
+  lappend edits {*}[mend_gate nor [list $take $expired] ${t}_idle $x $y "not (take or expired)"]
+  lappend edits {*}[mend_gate nor [list $count0_n ${t}_idle] ${t}_write $x $y "store_pair or flush"]
+
+  # Enables of the word registers
+  lassign [mend_split [dict get $table enable] $path ${t}_enable] split_edits enable_old reached
+  lappend edits {*}$split_edits
+  lassign [mend_split [dict get $table enable_n] $path ${t}_enable_n] split_edits enable_n_old reached_n
+  lappend edits {*}$split_edits
+  set words [llength [lsort -unique [concat $reached $reached_n]]]
+  if {$words != 136} {
+    mend_error 1416 "the enables of path $path reach $words word registers, not 136"
+  }
+  lappend edits {*}[mend_gate nor [list $enable_old ${t}_write] ${t}_enable_n $x $y "not word-register load"]
+  lappend edits {*}[mend_gate inv [list ${t}_enable_n] ${t}_enable $x $y "word-register load"]
+
+  # Write strobes of the two SRAM halves
+  lappend edits {*}[mend_gate nand [list $reset ${t}_write] ${t}_write_n $x $y "not write, core reset included"]
+  lappend edits {*}[mend_gate inv [list $count9_n] ${t}_count9 $x $y "count\[9\]"]
+  foreach half {0 1} select [list ${t}_count9 $count9_n] {
+    set flop [mend_register "$prefix.write_half\[$half\]"]
+    lappend edits {*}[mend_gate nor [list ${t}_write_n $select] ${t}_half$half $x $y "next write_half\[$half\]"]
+    lappend edits [mend_move [$flop findITerm D] ${t}_half$half]
+  }
+  return $edits
+}
