@@ -417,7 +417,9 @@ steering          8      ``fakeram_256x128``  16.72 x 84.0   bank b holds elemen
 Capture streams are numbered s = 0 (feedback of path 0), 1 (reference of path
 0), 2 (feedback of path 1) and 3 (reference of path 1). Sample n of stream s is
 held in SRAM 2s + n / 512, at address (n / 2) mod 256, in bits 32 (n mod 2) + 31
-to 32 (n mod 2).
+to 32 (n mod 2). In releases 1.3, 2.1 and 3.1, a run that ends after an odd
+number of samples n, at its timeout or at a restart, writes the word of sample
+n - 1 alone, and the bits of that word that sample n would take are undefined.
 
 Beam weight w(l, e), with l = 8m + 2i + j, is held in weight SRAM m at address
 4e + i, in bits 32j + 31 to 32j.

@@ -318,9 +318,10 @@ proc mend_positive {entry name x y edits_var} {
   return $out
 }
 
-# Whether every register that a cell reaches is a word register of the path
+# Whether every register that a cell reaches through at most one more level
+# of logic is a word register of the path
 proc mend_word_load {inst path} {
-  set ends [mend_endpoints $inst 2]
+  set ends [mend_endpoints $inst 1]
   if {![llength $ends]} {
     return 0
   }
@@ -346,7 +347,7 @@ proc mend_split {root_name path new_net} {
   foreach iterm [mend_leaves $net] {
     set load [$iterm getInst]
     if {[mend_word_load $load $path]} {
-      lappend reached {*}[mend_endpoints $load 2]
+      lappend reached {*}[mend_endpoints $load 1]
     } else {
       incr others
       if {[$iterm getNet] ne $net} {
@@ -370,8 +371,7 @@ proc mend_split {root_name path new_net} {
 # Edits of one path from its table entry
 proc mend_path_edits {path table} {
   set prefix "u_capture.g_path\[$path\]"
-  set enable   [mend_inst [dict get $table enable]]
-  lassign [$enable getLocation] x y
+  lassign [[mend_inst [dict get $table enable_n]] getLocation] x y
   set edits {}
 
   # Inputs
@@ -387,16 +387,26 @@ proc mend_path_edits {path table} {
   lappend edits {*}[mend_gate nor [list $count0_n ${t}_idle] ${t}_write $x $y "store_pair or flush"]
 
   # Enables of the word registers
-  lassign [mend_split [dict get $table enable] $path ${t}_enable] split_edits enable_old reached
-  lappend edits {*}$split_edits
+  # Each factor of the load enable gains the write term, and the inverted
+  # enable loses it. A factor that the write term implies may be left out.
+  set reached {}
+  set index 0
+  foreach cell [dict get $table enable] {
+    lassign [mend_split $cell $path ${t}_enable$index] split_edits factor factor_reached
+    lappend edits {*}$split_edits
+    lappend reached {*}$factor_reached
+    lappend edits {*}[mend_gate nor [list $factor ${t}_write] ${t}_enable${index}_n $x $y "not load-enable factor $index"]
+    lappend edits {*}[mend_gate inv [list ${t}_enable${index}_n] ${t}_enable$index $x $y "load-enable factor $index"]
+    incr index
+  }
   lassign [mend_split [dict get $table enable_n] $path ${t}_enable_n] split_edits enable_n_old reached_n
   lappend edits {*}$split_edits
+  lappend edits {*}[mend_gate inv [list $enable_n_old] ${t}_load_old $x $y "released load enable"]
+  lappend edits {*}[mend_gate nor [list ${t}_load_old ${t}_write] ${t}_enable_n $x $y "not word-register load"]
   set words [llength [lsort -unique [concat $reached $reached_n]]]
   if {$words != 136} {
     mend_error 1416 "the enables of path $path reach $words word registers, not 136"
   }
-  lappend edits {*}[mend_gate nor [list $enable_old ${t}_write] ${t}_enable_n $x $y "not word-register load"]
-  lappend edits {*}[mend_gate inv [list ${t}_enable_n] ${t}_enable $x $y "word-register load"]
 
   # Write strobes of the two SRAM halves
   lappend edits {*}[mend_gate nand [list $reset ${t}_write] ${t}_write_n $x $y "not write, core reset included"]
