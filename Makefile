@@ -768,8 +768,8 @@ mend-verify: mend-source
 # ---------------------------------------------------------------------------
 
 .PHONY: mend-synth13 mend-synth31 mend13-layout mend21-layout mend31-layout mend13-handoff mend21-handoff \
-        mend31-handoff mend13-full-signoff mend21-full-signoff mend31-full-signoff mend13-own-checks \
-        mend21-own-checks mend31-own-checks signoff-1-3 signoff-2-1 signoff-3-1
+        mend31-handoff mend13-handoff-update mend21-handoff-update mend31-handoff-update mend13-full-signoff mend21-full-signoff mend31-full-signoff mend13-own-checks \
+        mend21-own-checks mend31-own-checks signoff-1-3 signoff-2-1 signoff-3-1 mend-picture
 
 MEND13_FINAL := build/flow/eco13/results/asap7/rpe/eco13
 MEND21_FINAL := build/flow/compact21/results/asap7/rpe/compact21
@@ -805,6 +805,18 @@ mend21-handoff:
 
 mend31-handoff:
 	$(MAKE) fast-handoff FAST_FINAL=$(MEND31_FINAL) FAST_HANDOFF=build/handoff31
+
+mend13-handoff-update: mend13-handoff
+	mkdir -p handoff/1.3
+	cp build/handoff13/rpe.lef build/handoff13/rpe_slow.lib build/handoff13/rpe_fast.lib handoff/1.3/
+
+mend21-handoff-update: mend21-handoff
+	mkdir -p handoff/2.1
+	cp build/handoff21/rpe.lef build/handoff21/rpe_slow.lib build/handoff21/rpe_fast.lib handoff/2.1/
+
+mend31-handoff-update: mend31-handoff
+	mkdir -p handoff/3.1
+	cp build/handoff31/rpe.lef build/handoff31/rpe_slow.lib build/handoff31/rpe_fast.lib handoff/3.1/
 
 mend13-full-signoff: mend-source
 	signoff run $(MEND13_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eco13
@@ -848,3 +860,22 @@ signoff-3-1: fast-layout
 	$(MAKE) mend31-handoff || status=1; \
 	$(MAKE) -k -j2 --output-sync=target mend31-full-signoff mend31-own-checks || status=1; \
 	exit $$status
+
+# Picture of a mended layout, reused spares in red and spares left in green
+# (MEND_NAME is eco13, compact21 or fast31; MEND_TITLE as it should read)
+MEND_NAME  ?= compact21
+MEND_TITLE ?= rpe 2.1
+mend-picture:
+	mkdir -p build/picture_$(MEND_NAME)
+	final=build/flow/$(MEND_NAME)/results/asap7/rpe/$(MEND_NAME); \
+	awk 'NR > 1 && $$1 ~ /^spare_/ {print $$1}' $$final/$(MEND_NAME)_spare_map.txt | sort -u \
+	  > build/picture_$(MEND_NAME)/used.txt; \
+	awk '$$1 ~ /^spare_/ {print $$1}' $$final/$(MEND_NAME)_start_cells.txt | grep -vxFf build/picture_$(MEND_NAME)/used.txt \
+	  > build/picture_$(MEND_NAME)/unused.txt; \
+	for size in "1600 1000 runs/layout_$(MEND_NAME).png" "640 400 runs/layout_$(MEND_NAME)_small.png"; do \
+	  set -- $$size; \
+	  $${PYTHON_EXE:-python3} eco/scripts/eco_picture.py $$final/6_final.def $$3 $$1 $$2 cells \
+	    --title "$(MEND_TITLE)" --eco-label reused --eco-colour ff3030 --eco-on-top \
+	    $$(sed 's/^/--eco /' build/picture_$(MEND_NAME)/used.txt) \
+	    $$(sed 's/^/--spare /' build/picture_$(MEND_NAME)/unused.txt) || exit 1; \
+	done
