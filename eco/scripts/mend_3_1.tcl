@@ -4,16 +4,15 @@
 
 # Each signal is {cell pin inverted}, read from the synthesized 3.0 netlist.
 # enable lists the cells whose outputs are the factors of the word-register
-# load, and enable_n drives its inverse. The load of path 0 is count[0]
-# and the output of _090247_; the write term implies count[0], so only the
-# second factor changes. The reset is taken at a pin near the path that
-# carries the core reset.
+# load, and enable_n drives its inverse. The load of path 0 is the product
+# of pin_valid (_090245_) and the rest of the condition (_090247_). The
+# reset is taken at a pin near the path that carries the core reset.
 set mend_table {
   0 {
     take     {_090740_ Y 0}
     expired  {_114075_ B 1}
     reset    {_114075_ A 1}
-    enable   {_090247_}
+    enable   {_090245_ _090247_}
     enable_n _090237_
   }
   1 {
