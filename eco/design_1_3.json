@@ -72,7 +72,7 @@
       "+test=average",
       "+test=gain_track",
       "+test=window",
-      "+test=capture",
+      "+test=capture,capture_timeout_odd,capture_restart_odd",
       "+test=skip",
       "+test=weight_load",
       "+test=backpressure +seed=3",
