@@ -39,12 +39,21 @@ and to the 3.0 copy for release 3.1.
          complete      <= last;
          timed_out     <= expired;
        end
-@@ -163,10 +170,10 @@
+@@ -157,16 +164,18 @@
+     // Sample packing
+     // The data registers ignore the window so that the timeout compare stays
+     // off their wide enables. A sample outside the window changes no count
+-    // and raises no write, so what they take then is never written.
++    // and raises no write, so what they take then is never written. The
++    // word registers load at every edge with an odd count, so that the held
++    // sample is in place whether the run goes on, times out or restarts.
+     always_ff @(posedge gated_clk) begin
+       if (pin_valid[path] & ~index[0]) begin
          hold_fb  <= pin_fb[path];
          hold_ref <= pin_ref[path];
        end
 -      if (pin_valid[path] & index[0]) begin
-+      if ((pin_valid[path] & index[0]) | flush) begin
++      if (count[0]) begin
          word_fb      <= {pin_fb[path], hold_fb};
          word_ref     <= {pin_ref[path], hold_ref};
 -        word_address <= index[8:1];

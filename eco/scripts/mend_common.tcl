@@ -386,26 +386,22 @@ proc mend_path_edits {path table} {
   lappend edits {*}[mend_gate nor [list $take $expired] ${t}_idle $x $y "not (take or expired)"]
   lappend edits {*}[mend_gate nor [list $count0_n ${t}_idle] ${t}_write $x $y "store_pair or flush"]
 
-  # Enables of the word registers
-  # Each factor of the load enable gains the write term, and the inverted
-  # enable loses it. A factor that the write term implies may be left out.
+  # Word-register load at every odd count
+  # Every factor of the released load and its inverse lose their word
+  # registers to count[0] and its inverse.
+  lappend edits {*}[mend_gate inv [list $count0_n] ${t}_load $x $y "count\[0\], word-register load"]
+  lappend edits {*}[mend_gate inv [list ${t}_load] ${t}_load_n $x $y "not word-register load"]
   set reached {}
-  set index 0
   foreach cell [dict get $table enable] {
-    lassign [mend_split $cell $path ${t}_enable$index] split_edits factor factor_reached
+    lassign [mend_split $cell $path ${t}_load] split_edits factor factor_reached
     lappend edits {*}$split_edits
     lappend reached {*}$factor_reached
-    lappend edits {*}[mend_gate nor [list $factor ${t}_write] ${t}_enable${index}_n $x $y "not load-enable factor $index"]
-    lappend edits {*}[mend_gate inv [list ${t}_enable${index}_n] ${t}_enable$index $x $y "load-enable factor $index"]
-    incr index
   }
-  lassign [mend_split [dict get $table enable_n] $path ${t}_enable_n] split_edits enable_n_old reached_n
+  lassign [mend_split [dict get $table enable_n] $path ${t}_load_n] split_edits enable_n_old reached_n
   lappend edits {*}$split_edits
-  lappend edits {*}[mend_gate inv [list $enable_n_old] ${t}_load_old $x $y "released load enable"]
-  lappend edits {*}[mend_gate nor [list ${t}_load_old ${t}_write] ${t}_enable_n $x $y "not word-register load"]
   set words [llength [lsort -unique [concat $reached $reached_n]]]
   if {$words != 136} {
-    mend_error 1416 "the enables of path $path reach $words word registers, not 136"
+    mend_error 1416 "the loads of path $path reach $words word registers, not 136"
   }
 
   # Write strobes of the two SRAM halves

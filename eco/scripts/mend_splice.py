@@ -46,6 +46,10 @@ for name in touched:
         sys.exit(f"mend_splice: net {name} missing from a database")
     if net.getWire() is not None:
         sys.exit(f"mend_splice: touched net {name} kept a released wire")
+    # A released driver whose loads all moved keeps a net of one pin, which
+    # needs no wire
+    if source.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) < 2:
+        continue
     if source.getWire() is None:
         sys.exit(f"mend_splice: touched net {name} has no routing in the scratch session")
     odb.dbWire.create(net).append(source.getWire())
