@@ -769,7 +769,7 @@ mend-verify: mend-source
 
 .PHONY: mend-synth13 mend-synth31 mend13-layout mend21-layout mend31-layout mend13-handoff mend21-handoff \
         mend31-handoff mend13-handoff-update mend21-handoff-update mend31-handoff-update mend13-full-signoff mend21-full-signoff mend31-full-signoff mend13-own-checks \
-        mend21-own-checks mend31-own-checks signoff-1-3 signoff-2-1 signoff-3-1 mend-picture
+        mend21-own-checks mend31-own-checks signoff-1-3 signoff-2-1 signoff-3-1 mend-picture ci-4 ci-mend-tests
 
 MEND13_FINAL := build/flow/eco13/results/asap7/rpe/eco13
 MEND21_FINAL := build/flow/compact21/results/asap7/rpe/compact21
@@ -879,3 +879,15 @@ mend-picture:
 	    $$(sed 's/^/--eco /' build/picture_$(MEND_NAME)/used.txt) \
 	    $$(sed 's/^/--spare /' build/picture_$(MEND_NAME)/unused.txt) || exit 1; \
 	done
+
+# The test command: the 3.0 set and flow and the 1.0 model, unit and
+# four-state tests as in make ci-3, with the 1.3 and 3.1 sets beside them,
+# then the digests of the released inputs
+ci-4:
+	$(MAKE) fast-source
+	$(MAKE) mend-source
+	$(MAKE) -j4 --output-sync=recurse ci-fast-flow ci-fast-tests ci-base-tests ci-mend-tests
+	$(MAKE) release-inputs
+
+ci-mend-tests:
+	$(MAKE) mend-verify NUM_CORES=$(CI_TEST_CORES)

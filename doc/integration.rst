@@ -592,3 +592,39 @@ Spares                          31 clusters, 610 cells free     31 clusters, 651
 Power at the workload           86.3 mW                         95.2 mW
 Views                           ``handoff/1.2/``                ``handoff/3.0/``
 ==============================  ==============================  ==============================
+
+14. Releases 1.3, 2.1 and 3.1
+=============================
+
+Releases 1.3, 2.1 and 3.1 are releases 1.2, 2.0 and 3.0 with the capture
+stores mended. In the earlier releases a capture run that ends after an odd
+number of samples, at its timeout or at a restart by a sample of another
+chain, never writes its last sample, so the DPD engine reads older data in
+that word. The mended releases write that word alone, and the half of it
+that the run never reached is undefined (specification, section 5.2).
+Completed captures, correlation, gains and results are unchanged.
+
+Each mend is a metal-only ECO on its release's routed database. Spare cells
+near the capture unit are rewired, no cell is added, removed, resized or
+moved, and only the touched nets are routed again. The word registers of the
+capture load at every edge with an odd sample count, so their wide enables
+come from a register and not from the timeout compare.
+
+14.1 Ports
+----------
+
+Pins, LEF, port budgets, chains, chain file and power are those of the
+release that each mend starts from. One port cycle moves: when a capture
+times out after an odd number of samples, the capture side stays busy for
+one more cycle while the last word is written, so a ``dpd_gnt`` that waits
+for it rises one cycle later than in the earlier release.
+
+The table below lists the views of each mended release.
+
+=========  ==================  ==================  ==========================
+Release    Starts from         Views               Sign-off configuration
+=========  ==================  ==================  ==========================
+1.3        1.2                 ``handoff/1.3/``    ``signoff/rpe_1_3.toml``
+2.1        2.0                 ``handoff/2.1/``    ``signoff/rpe_2_1.toml``
+3.1        3.0                 ``handoff/3.1/``    ``signoff/rpe_3_1.toml``
+=========  ==================  ==================  ==========================

@@ -306,13 +306,15 @@ proc mend_signal {entry} {
 }
 
 # The signal as a positive net, through a spare inverter where the table
-# gives its inverse
-proc mend_positive {entry name x y edits_var} {
+# gives its inverse. The inverter is taken near the table's cell, so that
+# the released net that it joins grows as little as possible.
+proc mend_positive {entry name edits_var} {
   upvar $edits_var edits
   lassign [mend_signal $entry] net inverted
   if {!$inverted} {
     return [$net getName]
   }
+  lassign [[mend_inst [lindex $entry 0]] getLocation] x y
   set out "[mend_tag]_${name}"
   lappend edits {*}[mend_gate inv [list [$net getName]] $out $x $y $name]
   return $out
@@ -375,9 +377,9 @@ proc mend_path_edits {path table} {
   set edits {}
 
   # Inputs
-  set take    [mend_positive [dict get $table take]    p${path}_take    $x $y edits]
-  set expired [mend_positive [dict get $table expired] p${path}_expired $x $y edits]
-  set reset   [mend_positive [dict get $table reset]   p${path}_reset   $x $y edits]
+  set take    [mend_positive [dict get $table take]    p${path}_take    edits]
+  set expired [mend_positive [dict get $table expired] p${path}_expired edits]
+  set reset   [mend_positive [dict get $table reset]   p${path}_reset   edits]
   set count0_n [[mend_pin_net [mend_register "$prefix.count\[0\]"] QN] getName]
   set count9_n [[mend_pin_net [mend_register "$prefix.count\[9\]"] QN] getName]
 

@@ -145,7 +145,7 @@ commands = [
     f"set_routing_layers -signal {bottom}-{top}",
     f"read_guides {os.path.join(results, tag + '_touched.guide')}",
     f"detailed_route -output_drc {os.path.join(reports, tag + '_route_drc.rpt')}"
-    f" -droute_end_iter 20 -drc_report_iter_step 1 -or_seed 1 -verbose 1",
+    f" -droute_end_iter 20 -drc_report_iter_step 1 -or_seed {os.environ.get('MEND_SEED', '1')} -verbose 1",
 ]
 for command in commands:
     design.evalTclString(command)

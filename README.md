@@ -282,7 +282,7 @@ Closed in release 3.0:
   margin (run `fast2`). `make
   ci-3`, through `.ci/run` on a clean clone of `6f52b4f` with an empty HOME,
   passed in 1,537 s (25.6 minutes) on this machine with an ECO run beside
-  it; the CI run of the landing is not known yet.
+  it, and CI passed the landing of `a274ef5` in 1,586 s.
 
 Closed in release 2.0:
 
@@ -410,6 +410,16 @@ command, which the project needs and does not supply), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator,
 Icarus Verilog 13 and Python 3. The test command, which `.ci/run` calls, is:
 
+    make ci-4
+
+It runs the three branches of `make ci-3`, described next, and a fourth
+beside them, `make mend-verify`: `signoff run --only
+lock,design,bench,coverage,mutants` on the 1.3 and 3.1 sources
+(`signoff/rpe_1_3.toml`, `signoff/rpe_3_1.toml`), whose bench patch holds
+the capture runs that end at an odd count. Release 2.1 has the sources of
+1.3. Last, `make release-inputs` compares every input of the 1.x, 2.0 and
+3.0 builds with the committed digest list.
+
     make ci-3
 
 It makes the 3.0 source copy once and then runs three branches side by
@@ -423,8 +433,8 @@ lock,design,bench,coverage,mutants` (`make fast-verify`); the third
 regenerates and compares the cases and runs the model's self-test, the 1.0
 unit tests, the lane-count and lane clock-gate tests and the four-state
 simulation with its self-test. Last, `make release-inputs` compares every
-input of the 1.x and 2.0 builds with the committed digest list. The 1.1, 1.2
-and 2.0 bench sets, whose inputs that list holds, ran at their sign-off and
+input of the 1.x, 2.0 and 3.0 builds with the committed digest list. The 1.1,
+1.2 and 2.0 bench sets, whose inputs that list holds, ran at their sign-off and
 are left out. The previous test command, `make ci-2`, which runs them with
 the 2.0 flow, is described next.
 
