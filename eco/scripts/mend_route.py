@@ -39,6 +39,23 @@ for name in touched:
     if net.getWire() is not None:
         sys.exit(f"mend_route: touched net {name} still has wiring")
 
+# Released nets of earlier rounds: held nets that a marker of the router's
+# checker joined to a touched one (it checks no corner spacing against
+# special wiring) lose their wires and are routed with the touched nets
+released_path = os.path.join(results, f"{tag}_released_nets.txt")
+released = set()
+if os.path.exists(released_path):
+    with open(released_path) as f:
+        released = {line.strip() for line in f if line.strip()}
+for name in sorted(released):
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"mend_route: released net {name} is not in the DEF")
+    if net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+touched |= released
+print(f"mend_route: {len(released)} held nets released by markers of earlier rounds")
+
 # ---------------------------------------------------------------------------
 # Held nets as special wiring
 # ---------------------------------------------------------------------------
@@ -109,30 +126,6 @@ for net in block.getNets():
 if any(name not in touched for name in patches):
     sys.exit(f"mend_route: patches of nets not in the block: {' '.join(list(patches)[:10])}")
 print(f"mend_route: {held} nets held as special wiring ({held_boxes_count} shapes), {len(touched)} to route")
-
-# ---------------------------------------------------------------------------
-# Markers of earlier rounds
-# ---------------------------------------------------------------------------
-
-# The router checks no corner spacing against special wiring, so a check of
-# the spliced database finds such markers, and the next round keeps the
-# touched nets out of each one by an obstruction of this session alone
-markers_path = os.path.join(results, f"{tag}_route_markers.txt")
-margin = 10
-obstructions = 0
-if os.path.exists(markers_path):
-    with open(markers_path) as f:
-        for line in f:
-            fields = line.split()
-            if len(fields) != 5:
-                continue
-            layer = block.getDb().getTech().findLayer(fields[0])
-            if layer is None:
-                sys.exit(f"mend_route: marker on unknown layer {fields[0]}")
-            left, bottom, right, top = (int(value) for value in fields[1:])
-            odb.dbObstruction_create(block, layer, left - margin, bottom - margin, right + margin, top + margin)
-            obstructions += 1
-print(f"mend_route: {obstructions} obstructions at markers of earlier rounds")
 
 # ---------------------------------------------------------------------------
 # Detailed routing of the touched nets

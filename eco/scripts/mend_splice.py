@@ -27,6 +27,18 @@ scratch_block = scratch.getChip().getBlock()
 with open(os.path.join(results, f"{tag}_touched_nets.txt")) as f:
     touched = sorted(line.strip() for line in f if line.strip())
 
+# Held nets that earlier markers released were routed with the touched ones
+released_path = os.path.join(results, f"{tag}_released_nets.txt")
+freed = []
+if os.path.exists(released_path):
+    with open(released_path) as f:
+        freed = sorted(line.strip() for line in f if line.strip())
+for name in freed:
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+touched = sorted(set(touched) | set(freed))
+
 # ---------------------------------------------------------------------------
 # Wires of the touched nets
 # ---------------------------------------------------------------------------
@@ -127,12 +139,18 @@ for entry in text.split("violation type:")[1:]:
     found.append((kind, sources, place.group(5), box))
 for kind, sources, layer, box in found:
     print(f"mend_splice: marker {kind} on {layer} at {box} between {' '.join(sources)}")
-# The spliced database stands only when no marker involves a touched net
+# The spliced database stands only when no marker involves a touched net.
+# An obstruction at a marker can cover a pin that the touched net must
+# reach, so the held nets of the markers are released for the next round
+# and routed with the touched ones.
 if found:
-    with open(os.path.join(results, f"{tag}_route_markers.txt"), "a") as f:
-        for kind, sources, layer, box in found:
-            f.write(f"{layer} {' '.join(str(value) for value in box)}\n")
+    held_names = sorted({source for kind, sources, layer, box in found for source in sources
+                         if source not in touched and block.findNet(source) is not None})
+    with open(released_path, "a") as f:
+        for name in held_names:
+            f.write(f"{name}\n")
     os.remove(os.path.join(results, "6_1_fill.odb"))
-    print(f"mend_splice: {len(found)} markers on touched nets, 6_1_fill.odb removed for another round")
+    print(f"mend_splice: {len(found)} markers on touched nets, {len(held_names)} held nets released,"
+          " 6_1_fill.odb removed for another round")
 else:
     print("mend_splice: no marker on a touched net")
