@@ -35,8 +35,9 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # Gate patch and global routes on the released database; the touched nets
 # routed in a scratch session from its DEF, with every other net held; their
 # wires spliced back and checked. A round whose check finds markers on
-# touched nets is followed by another with those places obstructed. The
-# final report, netlist and GDS are then written by the release's flow.
+# touched nets is followed by another that also routes the held nets of
+# those markers. The final report, netlist and GDS are then written by the
+# release's flow.
 layout:
 	test -n "$(RELEASE)" -a -n "$(DESIGN)" -a -n "$(VARIANT)" -a -n "$(TABLE)" -a -n "$(MEND_SRC)"
 	test -f $(RELEASE_DIR)/6_final.odb
@@ -48,7 +49,7 @@ layout:
 	cp $(RELEASE_DIR)/6_final.spef $(RESULTS)/6_$(VARIANT)_release.spef
 	cp $(RELEASE_DIR)/6_final.def $(RESULTS)/6_$(VARIANT)_release.def
 	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/mend_capture.tcl RUN_LOG_NAME_STEM=6_0_$(VARIANT)
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5 6; do \
 	  $(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_python.tcl RUN_LOG_NAME_STEM=6_0_$(VARIANT)_route_$$round \
 	    METAL_SCRIPT=$(ECO_DIR)/scripts/mend_route.py || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_python.tcl RUN_LOG_NAME_STEM=6_0_$(VARIANT)_splice_$$round \
