@@ -69,6 +69,7 @@ Run           Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 ``pass14``    make signoff-fast   +11.3     0         +0.5       --        0    28 passed, ``rebuilt`` failed; 95.2 mW
 ``pass14``    release run         +11.3     0         +0.5       --        0    SIGNOFF PASS at ``911b6a0``; 30 passed
 ``fast2``     ECO and sign-off    +11.1     0         +1.4       --        0    spare leaves; 29 passed, ``rebuilt`` failed
+``mend1``     metal ECO, sign-off -24.5     --        +6.0       --        0    2.1: 19 spares; 28 passed; slack, electrical fail
 ============  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -169,6 +170,10 @@ The records are:
   moved to leaves near the mean arrival, every own check passing, and its
   views committed (``reports/signoff_fast2_rpe_fast.txt``,
   ``reports/own_checks_fast2.txt``),
+* ``mend1.rst``: the capture mend's gate patch, its check against the mended
+  synthesis, the routing rounds of release 2.1 and its failing sign-off
+  (``reports/signoff_mend1_rpe_2_1.txt``, ``reports/own_checks_mend1.txt``,
+  ``reports/spare_map_mend1.txt``, ``layout_compact21.png``),
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

@@ -42,6 +42,21 @@ so every result beat comes one cycle later than in 1.2 and the grid pass takes
 1.0 floorplan, pins, grid and clock distribution, signed off as `rpe_fast`.
 Releases 1.0 to 1.2 and 2.0 stay as they are.
 
+Releases 1.3, 2.1 and 3.1 mend the capture stores of 1.2, 2.0 and 3.0. In
+those releases a capture run that ends after an odd number of samples, at
+its timeout or at a restart by a sample of another chain, never writes its
+last sample. The mended releases write that word alone, and the half of it
+that the run never reached is undefined (specification, section 5.2). Each
+is a metal-only ECO on its release's routed database, with one RTL patch and
+one bench patch for all three (`eco/rpe_capture_rtl.patch`,
+`eco/rpe_capture_bench.patch`), a signal table for each netlist, the spare
+cells near the capture unit rewired, and its own sign-off configuration
+(`signoff/rpe_1_3.toml`, `rpe_2_1.toml`, `rpe_3_1.toml`). Releases 1.2, 2.0
+and 3.0 stay as they are, the fault included. **None of the three mended
+releases is signed off yet.** The RTL and bench patches pass their bench,
+coverage and mutants, and release 2.1 is laid out (run `mend1`), with the
+open items below.
+
 ![Placed layout of release 3.0, run pass14](runs/layout_fast_place_pass14_small.png)
 
 ![Routed layout of release 3.0 with its fillers, run pass14](runs/layout_fast_final_pass14_small.png)
@@ -224,6 +239,47 @@ is 45.45 ps (5% of the period).
 | Die area (release 2.0) | at most 53,800 um2 | 66,840.4 um2, the 1.0 outline (goal 66,840 to 66,841) | 53,015.3 um2, 290.034 x 182.790 um | -- | -- | -- |
 
 ## Closed and open
+
+The capture mend (releases 1.3, 2.1 and 3.1), closed so far:
+
+* the RTL patch, in which a run that ends after an odd number of samples
+  writes its held sample, both paths and both ends (timeout and restart),
+  and the word registers load at every edge with an odd count; the
+  specification's section 5.2 (the undefined half) and the integration
+  notes' section 14;
+* the bench patch with `capture_timeout_odd` and `capture_restart_odd`, read
+  back through the DPD port, which fail on the unmended 1.2 and 3.0 copies
+  (15 of 16 bench items) and pass with the mend; `make mend-verify`: bench 16
+  of 16, coverage 99.07% and 98.08% (1.3) and 99.08% and 98.09% (3.1),
+  mutants 30 of 30 and 19 of 20 on both, in 29.5 minutes for both beside
+  other runs; `make ci-4` runs it beside the 3.0 set;
+* the gate patch from spare cells with a signal table for each netlist,
+  judged before layout by comparing the next states of the 648 capture
+  registers with the mended synthesis; the scratch routing of release 1.2
+  with the held nets of each round's markers routed in the next round
+  (`runs/mend1.rst`);
+* the digest list of released inputs grown to the 3.0 build (345 files),
+  with the mend's own files left out.
+
+Open in the capture mend:
+
+* release 3.1: the 3.0 database was rebuilt to its detailed route on this
+  machine, and its closing ECO stage, the mend, views and sign-off were not
+  run; its table was judged on the placed 3.0 database only;
+* release 1.3: the 1.0 flow was rebuilt to global routing; the 1.0 and 1.1
+  ECO stages, the 1.2 metal change, the mend and its sign-off were not run,
+  and its table was judged on the synthesized 1.0 netlist only;
+* release 2.1 is not signed off. Run `mend1` routed it with no marker in
+  five rounds and gave SIGNOFF FAIL with 28 checks passed (`frozen`,
+  `equiv` and `rtl` among them): setup -24.5 ps at SS at `write_half[0]` of
+  path 0, and 16 pins over the slew limit, because a spare gate takes the
+  positive `expired` of path 0 straight from its NOR2x1 driver over a long
+  wire and one spare INVx1 drives the inverted load of path 1
+  (`runs/mend1.rst`, section 3). All twelve own checks pass on it. The fix,
+  a spare buffer or inverter near each tapped cell and a buffer before each
+  new load net, was not run. Rounds 5 and 6 of its routing were run by hand
+  after a recipe of four rounds stopped; the recipe now allows six. No 2.1
+  views are committed, and no clean `make signoff-2-1` was run.
 
 Closed in release 3.0:
 
