@@ -619,7 +619,9 @@ times out after an odd number of samples, the capture side stays busy for
 one more cycle while the last word is written, so a ``dpd_gnt`` that waits
 for it rises one cycle later than in the earlier release.
 
-The table below lists the views of each mended release.
+The table below lists the folder of each mended release's views and its
+sign-off configuration. A folder is filled when its release is signed off,
+and none is yet (README, section Closed and open).
 
 =========  ==================  ==================  ==========================
 Release    Starts from         Views               Sign-off configuration
