@@ -621,8 +621,9 @@ for it rises one cycle later than in the earlier release.
 
 The table below lists the folder of each mended release's views and its
 sign-off configuration. A folder is filled when its release is signed off:
-that of 2.1 is (run ``mend2``), those of 1.3 and 3.1 are not yet (README,
-section Closed and open). The 2.1 LEF equals the 2.0 LEF.
+those of 2.1 and 3.1 are (runs ``mend2`` and ``mend3``), that of 1.3 is not
+yet (README, section Closed and open). The 2.1 LEF equals the 2.0 LEF, and
+the 3.1 LEF the 3.0 LEF.
 
 =========  ==================  ==================  ==========================
 Release    Starts from         Views               Sign-off configuration

@@ -39,10 +39,12 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # no corner spacing against the held nets' special wiring, so touched nets
 # that the check finds in markers are routed again by the flow's detailed
 # router in the spliced database, with every other net regular, for the two
-# iterations in which it leaves routed nets alone (up to two rounds, the
-# second also with the routed nets of the first one's markers); no router
-# marker on a net of the mend, and every other net wired as released. The
-# final report, netlist and GDS are then written by the release's flow.
+# iterations in which it leaves routed nets alone. Up to four such rounds
+# run, each also with the routed nets of the earlier rounds' markers, since
+# the router keeps a routed net's wires even where a new wire meets them at
+# a pin of the same cell (3.1, round 2). No router marker may stay on a net
+# of the mend, and every other net must be wired as released. The final
+# report, netlist and GDS are then written by the release's flow.
 layout:
 	test -n "$(RELEASE)" -a -n "$(DESIGN)" -a -n "$(VARIANT)" -a -n "$(TABLE)" -a -n "$(MEND_SRC)"
 	test -f $(RELEASE_DIR)/6_final.odb
@@ -58,7 +60,7 @@ layout:
 	  METAL_SCRIPT=$(ECO_DIR)/scripts/mend_route.py
 	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/metal_python.tcl RUN_LOG_NAME_STEM=6_0_$(VARIANT)_splice \
 	  METAL_SCRIPT=$(ECO_DIR)/scripts/mend_splice.py
-	for round in 1 2; do \
+	for round in 1 2 3 4; do \
 	  if [[ -f $(RESULTS)/6_1_fill.odb ]]; then break; fi; \
 	  $(ORFS) run RUN_SCRIPT=$(ECO_DIR)/scripts/mend_route_full.tcl RUN_LOG_NAME_STEM=6_0_$(VARIANT)_route_$$round \
 	    MEND_ROUND=$$round || exit 1; \

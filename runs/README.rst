@@ -71,6 +71,7 @@ Run           Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 ``fast2``     ECO and sign-off    +11.1     0         +1.4       --        0    spare leaves; 29 passed, ``rebuilt`` failed
 ``mend1``     metal ECO, sign-off -24.5     --        +6.0       --        0    2.1: 19 spares; 28 passed; slack, electrical fail
 ``mend2``     metal ECO, sign-off +23.7     0         +7.2       --        0    2.1: 26 spares; SIGNOFF PASS, 30 passed
+``mend3``     metal ECO, sign-off +11.1     0         +0.7       --        0    3.1: 33 spares; SIGNOFF PASS, 30 passed
 ============  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -180,6 +181,9 @@ The records are:
   and signed off (``reports/signoff_mend2_rpe_2_1.txt``,
   ``reports/own_checks_mend2.txt``, ``reports/spare_map_mend2.txt``,
   ``layout_compact21.png``),
+* ``mend3.rst``: release 3.1 routed in a third database round and signed off
+  (``reports/signoff_mend3_rpe_3_1.txt``, ``reports/own_checks_mend3.txt``,
+  ``reports/spare_map_mend3.txt``, ``layout_fast31.png``),
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

@@ -31,6 +31,22 @@ rpe_2_1,setup_slack_ns,0.023695
 rpe_2_1,synth_cells,93046
 rpe_2_1,timed_endpoints,45794
 rpe_2_1,wire_length_um,598896
+rpe_3_1,bench_grid_pass_cycles,132153
+rpe_3_1,bench_lanes,2
+rpe_3_1,cell_area_um2,12101.2
+rpe_3_1,core_area_um2,64044.8
+rpe_3_1,die_area_um2,66840.4
+rpe_3_1,excepted_endpoints,184
+rpe_3_1,exceptions,10
+rpe_3_1,grid_pass_overhead_cycles,1081
+rpe_3_1,hold_slack_ns,0.000717
+rpe_3_1,max_delays_ns,0.909
+rpe_3_1,period_ns,0.909
+rpe_3_1,power_mw,95.1877
+rpe_3_1,setup_slack_ns,0.011076
+rpe_3_1,synth_cells,87891
+rpe_3_1,timed_endpoints,49418
+rpe_3_1,wire_length_um,548405
 rpe_compact,bench_grid_pass_cycles,132152
 rpe_compact,bench_lanes,2
 rpe_compact,cell_area_um2,11917.2

@@ -57,9 +57,15 @@ on run `mend2`** (SIGNOFF PASS, 30 passed, with `frozen` 7 of 7: no cell
 added, removed, resized or moved; `runs/mend2.rst`), its views are in
 `handoff/2.1/` and its `record` rows in `runs/signoff.csv` (`rpe_2_1`); its
 figures come from the design files of `58972a0` (the scratch round's change
-of `b0acacd` acts only where that round leaves violations, and on 2.1 it
-left none). **Releases 1.3 and 3.1
-are not signed off yet**, with the open items below.
+of `b0acacd` acts only where that round leaves violations, and the third
+and fourth database rounds of `eco/mend.mk` only where the second leaves
+markers; on 2.1 the first database round left none). **Release 3.1
+is signed off on run `mend3`** (SIGNOFF PASS, 30 passed, `frozen` 7 of 7;
+`runs/mend3.rst`), with its views in `handoff/3.1/` and its `record` rows
+in `runs/signoff.csv` (`rpe_3_1`); its layout came from run `mend2`'s
+first two database rounds and a third round by the recipe's commands, with
+the design files of the commit that records it. **Release 1.3 is not signed
+off yet**, with the open items below.
 
 ![Placed layout of release 3.0, run pass14](runs/layout_fast_place_pass14_small.png)
 
@@ -268,8 +274,10 @@ The capture mend (releases 1.3, 2.1 and 3.1), closed so far:
 * the routing of the mend (`eco/mend.mk`): one scratch round with the other
   nets held, the splice and its check, then the touched nets of its markers
   routed again by the flow's router in the spliced database for the two
-  iterations in which it leaves routed nets alone, and a comparison that
-  requires every other net's released wiring (`runs/mend2.rst`, section 2);
+  iterations in which it leaves routed nets alone, up to four rounds each
+  with the routed nets of the earlier rounds' markers, and a comparison that
+  requires every other net's released wiring (`runs/mend2.rst`, section 2;
+  `runs/mend3.rst`, section 1);
 * release 2.1 on run `mend2`: 26 spares rewired, 51 nets touched, 14
   markers of the scratch round routed away in the database, 90,890 other
   nets as released by DEF text (78 clock nets without the TAPER marks that
@@ -280,6 +288,17 @@ The capture mend (releases 1.3, 2.1 and 3.1), closed so far:
   +7.2 ps (`shift`, FF); all twelve own checks pass; views in
   `handoff/2.1/` (`rpe.lef` equal to 2.0's) and 16 `rpe_2_1` rows in
   `runs/signoff.csv`;
+* release 3.1 on run `mend3`: 33 spares rewired, 61 nets touched; the short
+  that round 2 of run `mend2` left between two pins of one cell was routed
+  away in round 3, with 68 nets of the mend routed and 87,363 other nets as
+  released by DEF text (80 clock nets without their TAPER marks); SIGNOFF
+  PASS with 30 passed (`frozen` 7 of 7 with 0 cells added, removed, resized
+  or moved and 128 nets routed again by its count), setup +11.1 ps (`func`,
+  SS) and hold +0.7 ps (FF), against +11.1 and +1.4 ps for the 3.0 layout
+  that it starts from (run `fast2`); two clock nets of gated clocks were
+  among the routed nets that markers released; all twelve own
+  checks pass; views in `handoff/3.1/` (`rpe.lef` equal to 3.0's) and 16
+  `rpe_3_1` rows in `runs/signoff.csv`;
 * the 3.0 database rebuilt on this machine (its ECO stage again, `make
   fast-layout` in a clone of `a274ef5`), whose views equal the committed
   `handoff/3.0` byte for byte;
@@ -290,13 +309,12 @@ The capture mend (releases 1.3, 2.1 and 3.1), closed so far:
 
 Open in the capture mend:
 
-* release 3.1 is not laid out or signed off. On the rebuilt 3.0 database
-  the patch was judged with estimated parasitics (section 1 of
-  `runs/mend2.rst`); its first layout run stopped in the scratch round on 3
-  shorts against held wires, which the scratch round now leaves to the
-  splice check, and its second run left 7 markers on touched nets after
-  the first database round and 1 (a short) after the second, where the
-  recipe stops (section 5);
+* release 3.1: its layout was not made in one run of the recipe. Run
+  `mend2` stopped after two database rounds, and run `mend3` ran the third
+  round by hand with the recipe's commands on that state. Its first
+  sign-off run started before the views were in `handoff/3.1/` and failed
+  `rebuilt` alone; the second passed. No clean `make signoff-3-1` from a
+  fresh clone and no release run (`--release`) were run;
 * release 1.3: the 1.0 flow was rebuilt to global routing; the 1.0 and 1.1
   ECO stages, the 1.2 metal change, the mend and its sign-off were not run,
   and its table was judged on the synthesized 1.0 netlist only;
