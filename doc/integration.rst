@@ -620,10 +620,10 @@ one more cycle while the last word is written, so a ``dpd_gnt`` that waits
 for it rises one cycle later than in the earlier release.
 
 The table below lists the folder of each mended release's views and its
-sign-off configuration. A folder is filled when its release is signed off:
-those of 2.1 and 3.1 are (runs ``mend2`` and ``mend3``), that of 1.3 is not
-yet (README, section Closed and open). The 2.1 LEF equals the 2.0 LEF, and
-the 3.1 LEF the 3.0 LEF.
+sign-off configuration. Each folder holds the views of a signed-off
+release: 2.1 on run ``mend2``, 1.3 and 3.1 on run ``mend3`` (README,
+section Closed and open). The LEF of each mended release equals that of the
+release that it starts from.
 
 =========  ==================  ==================  ==========================
 Release    Starts from         Views               Sign-off configuration

@@ -72,6 +72,7 @@ Run           Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 ``mend1``     metal ECO, sign-off -24.5     --        +6.0       --        0    2.1: 19 spares; 28 passed; slack, electrical fail
 ``mend2``     metal ECO, sign-off +23.7     0         +7.2       --        0    2.1: 26 spares; SIGNOFF PASS, 30 passed
 ``mend3``     metal ECO, sign-off +11.1     0         +0.7       --        0    3.1: 33 spares; SIGNOFF PASS, 30 passed
+``mend3``     metal ECO, sign-off +40.0     0         +3.6       --        0    1.3: 31 spares; SIGNOFF PASS, 30 passed
 ============  ==================  ========  ========  =========  ========  ===  ==================================
 
 The first ``base`` row is the placement of the previous landing. The other
@@ -182,8 +183,11 @@ The records are:
   ``reports/own_checks_mend2.txt``, ``reports/spare_map_mend2.txt``,
   ``layout_compact21.png``),
 * ``mend3.rst``: release 3.1 routed in a third database round and signed off
-  (``reports/signoff_mend3_rpe_3_1.txt``, ``reports/own_checks_mend3.txt``,
-  ``reports/spare_map_mend3.txt``, ``layout_fast31.png``),
+  (``reports/signoff_mend3_rpe_3_1.txt``, ``reports/own_checks_mend3_3_1.txt``,
+  ``reports/spare_map_mend3_3_1.txt``, ``layout_fast31.png``), the 1.x chain
+  rebuilt, and release 1.3 laid out and signed off
+  (``reports/signoff_mend3_rpe_1_3.txt``, ``reports/own_checks_mend3_1_3.txt``,
+  ``reports/spare_map_mend3_1_3.txt``, ``layout_eco13.png``),
 * ``bench_1_2.rst`` (run ``bench12``): the bench of release 1.2, the
   ``FORCE_OVER`` bit of ``CONTROL``, its cases, coverage and mutants.
 * ``eco1.rst``: release 1.1 as an ECO on run ``pass5``'s database, with the

@@ -15,6 +15,22 @@ rpe,setup_slack_ns,0.040409
 rpe,synth_cells,93624
 rpe,timed_endpoints,45632
 rpe,wire_length_um,582569
+rpe_1_3,bench_grid_pass_cycles,132152
+rpe_1_3,bench_lanes,2
+rpe_1_3,cell_area_um2,12020
+rpe_1_3,core_area_um2,64044.8
+rpe_1_3,die_area_um2,66840.4
+rpe_1_3,excepted_endpoints,184
+rpe_1_3,exceptions,10
+rpe_1_3,grid_pass_overhead_cycles,1080
+rpe_1_3,hold_slack_ns,0.00363
+rpe_1_3,max_delays_ns,1
+rpe_1_3,period_ns,1
+rpe_1_3,power_mw,86.3105
+rpe_1_3,setup_slack_ns,0.03996
+rpe_1_3,synth_cells,93046
+rpe_1_3,timed_endpoints,45834
+rpe_1_3,wire_length_um,588758
 rpe_2_1,bench_grid_pass_cycles,132152
 rpe_2_1,bench_lanes,2
 rpe_2_1,cell_area_um2,11917.2

@@ -64,8 +64,12 @@ is signed off on run `mend3`** (SIGNOFF PASS, 30 passed, `frozen` 7 of 7;
 `runs/mend3.rst`), with its views in `handoff/3.1/` and its `record` rows
 in `runs/signoff.csv` (`rpe_3_1`); its layout came from run `mend2`'s
 first two database rounds and a third round by the recipe's commands, with
-the design files of the commit that records it. **Release 1.3 is not signed
-off yet**, with the open items below.
+the design files of `7450110`. **Release 1.3 is signed off on run
+`mend3`** (SIGNOFF PASS, 30 passed, `frozen` 7 of 7), with its views in
+`handoff/1.3/` and its `record` rows in `runs/signoff.csv` (`rpe_1_3`); its
+layout is one run of `make mend13-layout` on a 1.2 database rebuilt on this
+machine, with the design files of `7450110`. The open items of the mend are
+listed below.
 
 ![Placed layout of release 3.0, run pass14](runs/layout_fast_place_pass14_small.png)
 
@@ -248,6 +252,24 @@ is 45.45 ps (5% of the period).
 | Power at the workload | figure | 95.2 mW (an estimate for the SRAMs) | 86.3 mW (63.7 mW in the SRAMs, an estimate; `pass13`) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW (63.7 mW in the SRAMs, an estimate) | 86.3 mW |
 | Die area (release 2.0) | at most 53,800 um2 | 66,840.4 um2, the 1.0 outline (goal 66,840 to 66,841) | 53,015.3 um2, 290.034 x 182.790 um | -- | -- | -- |
 
+The mended releases, each signed off by its own configuration on the
+database of the release that it starts from:
+
+| Target | Specification | Release 3.1 (`mend3`) | Release 2.1 (`mend2`) | Release 1.3 (`mend3`) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
+| Frozen layout | no cell added, removed, resized or moved | 0, 0, 0, 0; 128 nets routed again | 0, 0, 0, 0; 110 nets routed again | 0, 0, 0, 0; 77 nets routed again |
+| Spares rewired, nets touched | -- | 33, 61 | 26, 51 | 31, 56 |
+| Setup slack, all modes and corners | at least 0 | +11.1 ps (`func`, SS, at 909 ps) | +23.7 ps (`func`, SS) | +40.0 ps (`func`, SS) |
+| Hold slack, all modes and corners | at least 0 | +0.7 ps (FF) | +7.2 ps (`shift`, FF) | +3.6 ps (`shift`, FF) |
+| Own checks of the release it starts from | every check passes | 12 of 12 | 12 of 12 | 9 of 9 |
+| Hand-off views | `rebuilt` | 3 of 3 (`handoff/3.1/`, LEF equal to 3.0's) | 3 of 3 (`handoff/2.1/`, LEF equal to 2.0's) | 3 of 3 (`handoff/1.3/`, LEF equal to 1.2's) |
+| Power at the workload | figure | 95.2 mW | 86.3 mW | 86.3 mW |
+
+Their figures are in `runs/signoff.csv` (`rpe_3_1`, `rpe_2_1` and `rpe_1_3`
+rows) and the summaries in `runs/reports/` (`signoff_mend3_rpe_3_1.txt`,
+`signoff_mend2_rpe_2_1.txt`, `signoff_mend3_rpe_1_3.txt`).
+
 ## Closed and open
 
 The capture mend (releases 1.3, 2.1 and 3.1), closed so far:
@@ -299,6 +321,16 @@ The capture mend (releases 1.3, 2.1 and 3.1), closed so far:
   among the routed nets that markers released; all twelve own
   checks pass; views in `handoff/3.1/` (`rpe.lef` equal to 3.0's) and 16
   `rpe_3_1` rows in `runs/signoff.csv`;
+* release 1.3 on run `mend3`: the 1.0, 1.1 and 1.2 stages rebuilt (their
+  views equal the committed ones), then 31 spares rewired and 56 nets
+  touched; the recipe's three database rounds left no marker on a net of
+  the mend, with 91,239 other nets as released (44 clock nets without
+  their TAPER marks); SIGNOFF PASS with 30 passed (`frozen` 7 of 7 with 0
+  cells added, removed, resized or moved and 77 nets routed again by its
+  count), setup +40.0 ps (`func`, SS) and hold +3.6 ps (`shift`, FF),
+  against +40.6 and +3.6 ps for 1.2; all nine own checks of 1.2 pass; views
+  in `handoff/1.3/` (`rpe.lef` equal to 1.2's) and 16 `rpe_1_3` rows in
+  `runs/signoff.csv`;
 * the 3.0 database rebuilt on this machine (its ECO stage again, `make
   fast-layout` in a clone of `a274ef5`), whose views equal the committed
   `handoff/3.0` byte for byte;
@@ -315,9 +347,13 @@ Open in the capture mend:
   sign-off run started before the views were in `handoff/3.1/` and failed
   `rebuilt` alone; the second passed. No clean `make signoff-3-1` from a
   fresh clone and no release run (`--release`) were run;
-* release 1.3: the 1.0 flow was rebuilt to global routing; the 1.0 and 1.1
-  ECO stages, the 1.2 metal change, the mend and its sign-off were not run,
-  and its table was judged on the synthesized 1.0 netlist only;
+* release 1.3: no clean `make signoff-1-3` from a fresh clone and no
+  release run (`--release`) were run. Run `mend3` resumed the 1.0 flow
+  from a global route built in another checkout of the same design files
+  and ran the chain's stages as separate commands. `make release-check`
+  gave 22 of 24: every 1.0 and 1.1 view, netlist and DEF file equals its
+  committed digest, and the two final databases (`6_final.odb`) differ by
+  their bytes, for a cause not traced (`runs/mend3.rst`, section 3);
 * release 2.1: the run's comparison step failed first on the 78 clock nets'
   TAPER marks; the script was changed and that step, the final report and
   the GDS were run by hand with the recipe's commands. No clean `make
