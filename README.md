@@ -336,8 +336,8 @@ The capture mend (releases 1.3, 2.1 and 3.1), closed so far:
   `handoff/3.0` byte for byte;
 * the digest list of released inputs grown to the 3.0 build (345 files),
   with the mend's own files left out;
-* `make ci-4` through `.ci/run` on a clean clone of `f83c40c` with an empty
-  HOME passed in 1,451 s (24.2 minutes) on this machine.
+* `make ci-4` through `.ci/run` on a clean clone of `a73a92b` with an empty
+  HOME passed in 1,355 s (22.6 minutes) on this machine.
 
 Open in the capture mend:
 
