@@ -95,9 +95,13 @@ rows of run ``pass14``: 95.15 mW, 546,661 um). The 16 record rows are in
 ``signoff.csv`` (``rpe_3_1``); the second run wrote the same figures as the
 first.
 
+The release run, ``signoff run signoff/rpe_3_1.toml --release -j 6`` at
+``a73a92b`` on this build, gave **SIGNOFF PASS** with 31 passed, ``record``
+among them, and antenna, levels and faults with nothing to judge
+(``reports/signoff_mend3_rpe_3_1_release.txt``), in 37 min beside the CI run.
+
 Not run: a clean ``make signoff-3-1`` from a fresh clone, which rebuilds
-3.0 first and runs the whole recipe in one go, and the release run
-(``--release``).
+3.0 first and runs the whole recipe in one go.
 
 3. Release 1.3: the 1.x chain rebuilt
 =====================================

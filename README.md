@@ -345,8 +345,10 @@ Open in the capture mend:
   `mend2` stopped after two database rounds, and run `mend3` ran the third
   round by hand with the recipe's commands on that state. Its first
   sign-off run started before the views were in `handoff/3.1/` and failed
-  `rebuilt` alone; the second passed. No clean `make signoff-3-1` from a
-  fresh clone and no release run (`--release`) were run;
+  `rebuilt` alone; the second passed. The release run (`--release`, at
+  `a73a92b`) then gave SIGNOFF PASS with 31 passed
+  (`runs/reports/signoff_mend3_rpe_3_1_release.txt`). No clean `make
+  signoff-3-1` from a fresh clone was run;
 * release 1.3: no clean `make signoff-1-3` from a fresh clone and no
   release run (`--release`) were run. Run `mend3` resumed the 1.0 flow
   from a global route built in another checkout of the same design files
